@@ -1,0 +1,461 @@
+Kasos-TPG specification
+=======================
+
+Kasos-TPG finds straight track stubs in the hits of one drift-tube chamber
+station. Hits enter on the west edge, are voted into eight Hough histograms
+held in eight SRAM macros, and the best peaks are fitted and leave on the east
+edge as 64-bit stubs, exactly 344 cycles (plus the stub slot) after their frame
+began. The block runs on one 80.16 MHz clock (``clk``, 12.475 ns), two cycles
+per bunch crossing, so a frame of 64 crossings is 128 cycles. A slow register
+port on its own asynchronous 20 MHz clock (``reg_clk``) loads the tables and
+reads the counters. It is built flat as one level, ``kasos_tpg``, in sky130hd
+with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros.
+
+This document is the plan the RTL, the reference model (``model/``) and the
+testbench are built from. Ports, registers and the rules you can observe at
+them are in the interface specification (doc/interface.rst). Where the two
+seem to differ, the interface specification binds.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Planned cells
+   * - Hit input
+     - ``kasos_hit_input``
+     - checks the hit format, keeps the frame phase, accepts at most eight
+       hits a frame, announces frame starts and closes
+     - 1,500
+   * - Vote sequencer and drift unit
+     - ``kasos_vote_sequencer``, ``kasos_drift_unit``
+     - queues hits and closes (16 entries), evaluates each hit once for each
+       of the eight time-zero hypotheses, drives the broadcast bus
+     - 2,500
+   * - Geometry
+     - ``kasos_geometry``
+     - wire position and slope-row offset of each vote
+     - 2,500
+   * - Vote bank (8)
+     - ``kasos_vote_bank``, ``kasos_vote_ram``
+     - read-modify-write of one 4-bit bin a cycle, forwarding, written-word
+       masks, peak tracker, two-entry peak hold
+     - 8 x 1,300
+   * - Frame buffer
+     - ``kasos_frame_buffer``
+     - three frame slots of eight hits with their eight distances
+     - 5,000
+   * - Selector
+     - ``kasos_selector``
+     - picks candidates over the eight banks at cycle S
+     - 800
+   * - Fit engine (``FIT_ENGINES``, 1 to 3, default 2)
+     - ``kasos_fit_engine``, ``kasos_reciprocal``
+     - gathers a candidate's hits and solves the least-squares fit
+     - 2 x 5,500
+   * - Frame schedule and stub output
+     - ``kasos_frame_schedule``, ``kasos_stub_output``
+     - fixed events of each frame, stub slots
+     - 400
+   * - Register port
+     - ``kasos_reg_port``, ``kasos_regfile``
+     - handshake on ``reg_clk``, crossing into ``clk``, register map,
+       counters, tables
+     - 1,800
+   * - Clocking and test
+     - ``kasos_clock_gate``, ``kasos_sync``, ``kasos_reset_sync``
+     - clock gates, synchronizers, reset synchronizers
+     - 500
+
+A hit is accepted in the cycle it arrives and written into the frame buffer.
+It then waits in the hit queue of the vote sequencer. While the hit ahead of
+it votes, the drift unit evaluates it for the eight hypotheses, one a cycle,
+and stores the eight distances in the frame buffer and in the sequencer. The
+hit then takes 16 vote cycles: the left and the right position in each of the
+eight slope rows, in the order row 0 left, row 0 right, row 1 left, and so on
+to row 7 right. In every vote cycle the geometry unit adds the wire position
+and the row's offset, and the broadcast bus carries the result with the eight
+distances to all eight banks, which work in lockstep on the same hit. Each bank
+adds or subtracts its own distance, forms the bin and counts it in its SRAM.
+
+Eight hits take 128 vote cycles, which is the whole frame, so the vote path
+runs at full load with no spare cycle. A frame close therefore takes no vote
+cycle. It is queued in order behind the frame's last accepted hit, rides on
+that hit's last vote, or is issued alone in a cycle without a vote when the
+frame had no hit or its hits have already voted.
+
+Number formats
+--------------
+
+Every quantity is an integer. Shifts to the right round towards minus
+infinity, as an arithmetic shift does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width and unit
+   * - Drift time ``t``
+     - 10 bits unsigned, 1/16 crossing (a time unit, 1.5625 ns)
+   * - Corrected time ``tc = t - 128 k`` for hypothesis ``k`` (0 to 7)
+     - signed, time units
+   * - Drift distance ``d``
+     - 8 bits unsigned, position units
+   * - Position ``x``
+     - signed, position units; a wire pitch is 256 units
+   * - Intercept ``u = x + ROW_OFFSET[s][l]``
+     - signed; in range when 0 to 65535
+   * - Bin ``b = u >> 10``
+     - 6 bits, 64 bins of 1024 units (four wire pitches)
+   * - Fine intercept ``u' = u & 1023``
+     - 10 bits unsigned
+   * - Layer height ``z``
+     - the layer number, 0 to 7
+
+Hit and stub words
+------------------
+
+A hit word carries the drift time in bits 9:0, counted in time units from the
+frame's first crossing, the layer in bits 12:10 and the wire in bits 20:13.
+Bits 31:21 are reserved and must be zero.
+
+.. list-table:: Stub word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 63:56
+     - frame number
+     - 8 bits, frames counted from the first frame after reset
+   * - 55:53
+     - hypothesis ``k``
+     - time-zero at crossing ``8 k``
+   * - 52:50
+     - slope row ``s``
+     -
+   * - 49:44
+     - bin ``b``
+     -
+   * - 43:40
+     - hits used in the fit
+     - 3 to 8
+   * - 39:24
+     - position ``a``: fine intercept at layer 0
+     - signed, 4 fractional bits (units of 1/16 position unit), saturated
+   * - 23:12
+     - slope ``m``: change of fine intercept per layer
+     - signed, 4 fractional bits, saturated
+   * - 11:0
+     - time-zero ``t0``
+     - signed, time units from the frame's first crossing, saturated
+
+The position and slope are measured in the coordinates of the candidate's slope
+row: ``u'`` at layer ``z`` is ``a + m z``. The segment correlator turns them
+into chamber coordinates with the same ``ROW_OFFSET`` and ``LAYER_STAGGER``
+tables that the block uses.
+
+Drift relation
+--------------
+
+The drift unit is the piecewise-linear function unit described in "Design and
+Implementation of a High Speed and Low Cost Hybrid FPS/LNS Processor Using
+FPGA", section 6.5 (The FLC Unit): the leading input bits select a segment whose
+offset and slope come from tables, and one narrow multiply of the remaining
+bits by the slope gives the fine part. Here the table has 32 segments of 16
+time units and is loaded through the register port (``DRIFT_TABLE``, one
+register a segment holding its slope in bits 15:8 and its offset in bits 7:0,
+so that a segment never mixes old and new values).
+
+For hypothesis ``k`` the corrected time is ``tc = t - 128 k``. The hypothesis
+is valid for the hit when ``0 <= tc < MAX_DRIFT_TIME``; otherwise that bank
+gets no vote from the hit, although the vote cycles are still spent. For a
+valid ``tc``, with ``seg = tc[8:4]`` and ``frac = tc[3:0]``::
+
+    d = min(255, offset[seg] + ((slope[seg] * frac) >> 4))
+
+Voting
+------
+
+For hit ``(t, l, w)``, hypothesis ``k`` with distance ``d``, slope row ``s`` and
+side ``sigma`` (-1 left, +1 right)::
+
+    x = 256 w + LAYER_STAGGER[l] + sigma d
+    u = x + ROW_OFFSET[8 s + l]
+
+The vote counts bin ``b = u >> 10`` in row ``s`` when ``0 <= u <= 65535``. A vote
+out of range still takes its cycle. When the right vote of a row falls in the
+same bin as the left vote of the same hit and row, it is suppressed and counts
+nothing, so that a hit near its wire counts once per row. A bin therefore
+counts at most once per hit, at most eight in a frame, and its 4-bit count
+never overflows.
+
+A bank's SRAM word address is ``{page, s, b[5:3]}``, with the page equal to
+the frame number modulo 4, and the nibble within the word is ``b[2:0]``
+(nibble ``i`` in bits ``4i+3:4i``). Port 1 reads and port 0 writes. Both ports
+are clocked by ``clk``; the macro registers its inputs at the rising edge,
+reads and writes in the second half of the cycle, and gives read data after the
+falling edge.
+
+The vote loop of each bank runs as follows.
+
+1. The vote's word address is registered into port 1 at a rising edge (the
+   read cycle).
+2. In the read cycle the address is compared with that of the vote ahead of
+   it, and the frame's written-word mask bit is looked up and set.
+3. The word forwarded from write stage 1 when the addresses match, else zero
+   when the mask bit was clear, else the read data, goes to eight 4-bit
+   incrementers. The nibble of the bin selects which result
+   replaces its nibble, and the word is registered as write stage 1.
+4. Write stage 1 drives port 0 with the whole word (all four bytes of
+   ``wmask0``), which the macro registers at the next rising edge.
+5. The peak tracker takes the bin and its new count from write stage 1.
+
+Only adjacent votes (left and right of one row) can share a word. Votes two
+apart lie in different rows, so a read never meets a write of the same
+address in one cycle, which the macro does not define, and one forwarding
+source is enough. An assertion in the bank checks this.
+
+Each bank keeps two written-word masks of 64 bits, one for even and one for
+odd frames. A vote's bit is set in its read cycle. At each frame's close, the
+mask that the next frame uses is cleared. Because closes pass the banks in
+order with the hits, no vote of the next frame has been read by then. A page
+is therefore logically empty whenever it is reused, and counts left in the
+macro from four frames earlier are never read. The macro is never cleared by
+writes, since at full load the write port is busy every cycle.
+
+Peak tracker and hold
+---------------------
+
+The tracker of a bank keeps the two highest (count, row, bin) pairs of the
+current frame, in order. For each counted vote:
+
+- a bin already held gets its new count in place, and moves ahead only if its
+  count now exceeds that of the pair ahead of it;
+- any other bin replaces the second pair only if its count exceeds the second
+  pair's count (an empty pair counts 0), and then moves ahead of the first
+  pair only if it also exceeds the first pair's count.
+
+On equal counts the pair that reached the count first therefore stays ahead.
+At the frame's close the two pairs move into the hold entry of the frame's
+parity, and the tracker is cleared. Two hold entries are needed because a
+light frame can close before the frame ahead of it has been selected.
+
+Candidate selection
+-------------------
+
+At cycle S = 280 of each frame the selector reads and clears the eight banks'
+hold entries of that frame's parity. A pair is a candidate when its count is
+at least ``max(VOTE_THRESHOLD, 1)``. Candidates are ranked by count, highest
+first, then by bank number, lowest first, then by their order in the tracker.
+The selector walks the ranking and takes a candidate unless its bin lies
+within one bin (``|b - b_taken| <= 1``) of a candidate already taken, in any
+bank and row, until ``FIT_ENGINES`` are taken. The e-th candidate taken goes to
+fit engine e. The exclusion keeps two engines from fitting one track, whose
+left and right positions and neighbouring hypotheses give several peaks close
+together.
+
+Fit
+---
+
+The engine reads the frame's hits from the frame buffer in acceptance order.
+For candidate ``(k, s, b)`` a hit is gathered when hypothesis ``k`` is valid
+for it and its left or its right intercept in row ``s`` falls in bin ``b``. When
+both do, the left side is used. A gathered hit gives ``z`` (its layer),
+``sigma`` (its side) and ``y = u'`` of that side.
+
+A fit needs at least three gathered hits in at least two layers; otherwise the
+candidate gives no stub and ``FIT_REJECTED`` counts it. The engine forms the
+sums ``N``, ``Z = sum z``, ``Q = sum sigma``, ``ZZ = sum z^2``, ``ZQ = sum z
+sigma``, ``Y = sum y``, ``ZY = sum z y`` and ``QY = sum sigma y``, and the normal
+equations ``A p = r`` with::
+
+    A = | N   Z   Q  |     r = | Y  |
+        | Z   ZZ  ZQ |         | ZY |
+        | Q   ZQ  N  |         | QY |
+
+The unknowns are the fine intercept at layer 0, the slope and ``c``, the
+position shift that a time-zero correction causes. When every gathered hit
+lies on the same side of its wire, ``c`` cannot be told from the intercept, so
+the third row and column become ``0, 0, 1`` and ``r[2] = 0``: only position and
+slope are fitted, and time-zero stays at the hypothesis.
+
+With the cofactors of the symmetric matrix::
+
+    C00 = A11 A22 - A12^2    C01 = A02 A12 - A01 A22   C02 = A01 A12 - A02 A11
+    C11 = A00 A22 - A02^2    C12 = A01 A02 - A00 A12   C22 = A00 A11 - A01^2
+    det = A00 C00 + A01 C01 + A02 C02
+    n0  = C00 r0 + C01 r1 + C02 r2
+    n1  = C01 r0 + C11 r1 + C12 r2
+    n2  = C02 r0 + C12 r1 + C22 r2
+
+``det`` is never negative. A zero determinant gives no stub and is counted in
+``FIT_SINGULAR``. Otherwise the reciprocal of ``det`` comes from a second
+piecewise-linear unit, with 32 segments over a mantissa in [1, 2) (the same
+method as the drift relation, with a fixed table)::
+
+    p    = floor(log2(det))                 # 0 to 14
+    mt   = det << (14 - p)                  # 16384 to 32767
+    i    = mt[13:9]
+    f    = mt[8:0]
+    R[j] = (2^21 + (32 + j) / 2) / (32 + j)  # integer division, j = 0 to 32
+    rcp  = R[i] - (((R[i] - R[i+1]) * f) >> 9)
+    qj   = (nj * rcp) >> (12 + p)          # j = 0, 1, 2
+
+``q0`` is the position and ``q1`` the slope, both with four fractional bits.
+The time-zero correction in time units is ``delta = (q2 * TZERO_SCALE) >> 12``,
+where ``TZERO_SCALE`` is the inverse drift velocity in time units per position
+unit with eight fractional bits, and ``t0 = 128 k + delta``. The position,
+slope and time-zero are saturated to the widths of their stub fields.
+
+The sums are small: ``N`` at most 8, ``ZZ`` at most 392, ``Y`` at most 8,184,
+``ZY`` at most 57,288, every cofactor fits 14 signed bits, ``det`` at most
+25,088 and every ``nj`` fits 32 signed bits. The reference model checks these
+bounds on every fit it makes.
+
+Frame phase and schedule
+------------------------
+
+Cycles of a frame count from its first cycle, cycle 0, in which ``hit_sof`` is
+sampled high or in which the free-running phase starts the frame. After reset
+the block waits for the first ``hit_sof``, and from then a new frame starts
+every 128 cycles. A ``hit_sof`` in any other cycle is misplaced: it sets the
+sticky ``SOF_ERROR`` status bit, counts in ``SOF_ERRORS``, and changes nothing
+else. The phase is realigned only by a reset or by the ``RESYNC`` command,
+which lets the current frame end at its normal end and then waits for the
+next ``hit_sof``. A resynchronization therefore only lengthens the gap between
+frames, and frame starts are never less than 128 cycles apart.
+
+Each frame has a frame number (8 bits, counting frames since reset), a page
+(frame number modulo 4), a parity (its bit 0) and a frame-buffer slot from a
+separate modulo-3 counter, so that frames 255 and 0 never share a slot.
+``ENABLE`` is sampled in cycle 0 of each frame and holds for the whole frame.
+
+.. list-table:: Fixed events of a frame
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - last hit of the frame is sampled
+     - 127
+   * - last vote of the frame is written, at worst
+     - about 266
+   * - selector reads the hold entries (S)
+     - 280
+   * - fit engines finish, and hold their results
+     - 340
+   * - stub slot e is sampled at the port (L + e)
+     - 344 + e
+
+The worst vote case is a frame whose eight hits come in cycles 0 to 7 behind a
+frame whose eight hits came in cycles 120 to 127: the queue then holds up to 15
+hits, and the last vote is written about 266 cycles after the later frame
+began. An assertion in each bank checks that every close arrives before cycle
+S of its frame. Every later step runs on the fixed schedule, so these events
+are exactly 128 cycles apart for consecutive frames, each engine holds at most
+one result, and the frame buffer needs three slots: frame f's hits are read
+until cycle 340 and frame f+3 writes its first hit at cycle 384 or later.
+
+Resets and modes
+----------------
+
+Each clock domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``reg_rst_n`` for ``reg_clk``. Each is asserted asynchronously and released
+through a two-flop synchronizer. In ``test_mode`` the synchronizers are
+bypassed, so that the tester controls the resets and shifting never resets a
+flop. What each reset clears, and its minimum length, is in the interface
+specification.
+
+The two modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``
+(both high). Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
+``kasos_clock_gate`` wrapper with the test enable on ``scan_en``. They gate
+each vote bank, each fit engine and each table register group. Chains 0 to 7
+hold the ``clk`` flip-flops, balanced within one flop, and chain 8 holds the
+``reg_clk`` flip-flops.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 12.475 ns
+     - 50 ns
+     - 0.37 ns
+     - 0.05 ns
+   * - ``reg_clk``
+     - 50 ns
+     - 50 ns
+     - 1.5 ns
+     - 0.05 ns
+
+The clocks are asynchronous in every mode. Paths between them are the
+register port's request and acknowledge levels, which pass through
+synchronizers, and the address, data and read data, which cross as qualified
+data while they are held. Both kinds are bounded by a maximum delay of 12 ns
+(one ``clk`` period less the uncertainty) without clock latency.
+
+The vote loop sets the clock. The macro's read data follows the falling edge
+by 0.34 to 0.48 ns in its typical-only view; at the slow corner it is budgeted
+at twice that, about 1 ns, so the data is ready about 7.2 ns into the cycle.
+That leaves about 5 ns for the forwarding select, the incrementer, the nibble
+select and write stage 1, against 2.5 to 3 ns of logic. The loop must
+therefore sit beside the macro's read edge.
+
+Floorplan
+---------
+
+The starting utilization is the synthesized standard-cell area with scan plus
+the macro area, over the core area, and is 44%. The outline is rectangular,
+about 1.6:1 with its long side west to east, and is fixed at RTL freeze from
+the measured area. With the planned 36,000 cells at about 13 um2 each and
+1.526 mm2 of macros, the core is about (0.47 + 1.53) / 0.44 = 4.5 mm2, or about
+2,690 x 1,680 um.
+
+The eight macros form two rows of four across the middle. The lower row is
+placed as drawn (R0) and the upper row mirrored top to bottom (MX), so that
+every read edge faces the central channel between the rows. That channel,
+about 200 um high, holds the eight vote loops beside their macros and the
+broadcast bus from west to east. The write edges face the north and south
+strips, and the side channels between the columns (60 um or more) carry each
+macro's side pins and write path. The hit input, queue, drift unit and tables
+sit west of the macros. The frame buffer, selector and fit engines sit east of
+them, beside the stub pins. The register port sits near the middle of the south
+edge. The broadcast bus has a pipeline register at the entry to the macro field
+and one midway, and both are counted in the vote latency.
+
+The macros' address and mask pins carry a 0.04 ns slew limit in their
+typical-only view that no sky130hd cell meets at the slow corner. Each such pin
+is driven by a strong cell placed beside it, the SDC bounds their slew, and the
+floorplan keeps sites for these drivers on the side channels (``addr0`` and
+``addr1[3:1]``) and the write-edge strips (``addr1[7:4]``).
+
+Signals use met1 to met4. The power grid uses met1 rails, met4 straps over the
+standard cells, and met5 straps across the whole block that reach the macros'
+met4 supply pins; the supply enters at both ends of every met5 strap, on the
+west and east edges. Static IR drop is judged at the typical corner with 10 mW
+for each macro and must stay within 3% per rail (54 mV). Fed from both ends,
+1.6 um met5 straps every 180 um drop 51 to 65 mV, so the met5 straps get about
+2% coverage per net (3.2 um at that pitch).
+
+Kit update
+----------
+
+After sign-off a late kit release bans the x1 AOI and OAI cells of four or more
+inputs, the ``dlygate4sd`` family and ``clkbuf_1``, and raises wire capacitance
+by 10% on met1 to met3 and 6% on met4 and met5. It lands as an ECO on the frozen
+routed database that changes at most 10% of instances and moves no macro, pin
+or outline. Three things are designed in from the first layout: setup slack at
+the slow corner that covers the added capacitance, room beside cells for
+wider replacements, and a count of the banned cells at every synthesis and
+layout, held below 6% of instances.
