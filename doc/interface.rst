@@ -382,6 +382,12 @@ Resets
        ``reg_rdata`` are low, and no request is passed on
      - every ``clk`` register
 
+Each reset is released through a two-flop synchronizer, so the logic leaves
+reset on the second rising edge of its clock after the reset input rises.
+``hit_valid`` and ``hit_sof`` sampled before then are ignored and not counted.
+A register request that is held high while ``reg_rst_n`` rises is taken once
+the ``reg_clk`` side leaves reset.
+
 ``rst_n`` must last 4 ``clk`` cycles so that the two-flop reset synchronizer
 and the pipeline behind it are cleared. ``reg_rst_n`` must last 4 ``reg_clk``
 cycles (200 ns, 16 ``clk`` cycles), which is longer than any ``clk``-side access
