@@ -383,8 +383,10 @@ Resets
      - every ``clk`` register
 
 Each reset is released through a two-flop synchronizer, so the logic leaves
-reset on the second rising edge of its clock after the reset input rises.
-``hit_valid`` and ``hit_sof`` sampled before then are ignored and not counted.
+reset after the second rising edge of its clock that follows the rise of the
+reset input. ``hit_valid`` and ``hit_sof`` sampled at those two edges are
+ignored and not counted, and the first ones that count are sampled at the
+third edge.
 A register request that is held high while ``reg_rst_n`` rises is taken once
 the ``reg_clk`` side leaves reset.
 
