@@ -275,7 +275,7 @@ module kasos_tpg #(
         .row           (field_row),
         .side          (field_side),
         .base          (field_base),
-        .dist          (field_dist[8*bank +: 8]),
+        .distance      (field_dist[8*bank +: 8]),
         .ok            (field_ok[bank]),
         .close         (field_close),
         .close_parity  (field_close_parity),
