@@ -372,10 +372,11 @@ Resets
      - 4 ``clk`` cycles
      - the frame phase (the block waits for ``hit_sof``), the hit queue, every
        frame in flight and its stub slots, the written-word masks, trackers and
-       peak holds, ``CONTROL``, ``STATUS``, the thresholds, ``TZERO_SCALE``, the
-       counters, and the ``clk`` side of the register port
-     - the tables, and the macro contents (which the cleared masks make
-       unread)
+       peak holds, ``CONTROL``, ``STATUS``, the thresholds, ``TZERO_SCALE`` and
+       the counters; no register access is made while it is low
+     - the tables, the macro contents (which the cleared masks make unread),
+       and the handshake levels of the register port, so that a transfer in
+       flight completes once and only once
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - the ``reg_clk`` side of the register port: ``reg_ack`` and
@@ -391,7 +392,9 @@ A register request that is held high while ``reg_rst_n`` rises is taken once
 the ``reg_clk`` side leaves reset.
 
 ``rst_n`` must last 4 ``clk`` cycles so that the two-flop reset synchronizer
-and the pipeline behind it are cleared. ``reg_rst_n`` must last 4 ``reg_clk``
+and the pipeline behind it are cleared. The ``clk`` side of the handshake
+follows the request level, which only ``reg_rst_n`` clears, so ``clk`` must
+run while ``reg_rst_n`` is held low. ``reg_rst_n`` must last 4 ``reg_clk``
 cycles (200 ns, 16 ``clk`` cycles), which is longer than any ``clk``-side access
 already started and lets its acknowledge settle. No request reaches ``clk``
 while ``reg_rst_n`` is low, and no access is made while ``rst_n`` is low. When

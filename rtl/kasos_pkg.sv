@@ -40,4 +40,7 @@ package kasos_pkg;
   localparam int CNT_FIT_SINGULAR = 7;
   localparam int CNT_FRAMES = 8;
 
+  // selector and fit engine
+  localparam int CAND_CYCLE = 287;
+
 endpackage
