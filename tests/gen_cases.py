@@ -605,7 +605,42 @@ def fits_run():
                                   for _, _, details in result.fits)
     for _ in range(2):
         case.frame(directed(rng, config, steep, saturated(["position", "slope"])))
+
     case.end_segment()
+
+    # left votes of the last hypothesis two units below a bin edge, with
+    # distance bit 1 set, so that a wrong distance bit on the bus moves the peak.
+    # Steep rows keep the other rows from tying with row 7, whose offsets put
+    # every layer's edge at a distance of 34. A short MAX_DRIFT_TIME keeps the
+    # lower hypotheses, whose distances reach the table's end here, silent.
+    short = 128
+    edge_offsets = [20000 - 300 * (2 * row - 7) * layer for row in range(7) for layer in range(8)]
+    edge_offsets += [256 * round((20000 - 2100 * layer) / 256) + 32 - LAYER_STAGGER[layer]
+                     for layer in range(8)]
+    load_tables(case, offsets=edge_offsets)
+    load_settings(case, max_drift=short)
+    case.segment()
+    edge_config = Config(DRIFT_TABLE, LAYER_STAGGER, edge_offsets, max_drift_time=short,
+                         vote_threshold=3, tzero_scale=TZERO_SCALE, fit_engines=FIT_ENGINES)
+    edge_time = next(128 * 7 + tc for tc in range(128)
+                     if drift_distance(DRIFT_TABLE, 128 * 7 + tc, 7, short) == 34)
+
+    def edge_track(rng):
+        edge = 1024 * rng.randint(30, 50)
+        hits = []
+        for layer in sorted(rng.sample(range(8), rng.randint(4, 8))):
+            wire, rest = divmod(edge - 2 + 34 - edge_offsets[56 + layer] - LAYER_STAGGER[layer], 256)
+            assert rest == 0
+            hits.append(Hit(edge_time, layer, wire).word())
+        return hits
+
+    def last_bank_stub(result):
+        return any(stub is not None and (stub >> 53) & 7 == 7 and (stub >> 50) & 7 == 7
+                   for stub in result.stubs)
+    for _ in range(2):
+        case.frame(directed(rng, edge_config, edge_track, last_bank_stub))
+    case.end_segment()
+    load_tables(case)
 
     # a large TZERO_SCALE saturates time-zero
     load_settings(case, tzero=0x4000)
@@ -832,10 +867,14 @@ def regport_run():
         case.frame(hits[:8], pattern="spread")
     case.end_segment()
 
-    # counters clear on a write
-    for address in COUNTERS:
+    # counters clear on a write, each alone
+    # FRAMES goes first: no frame runs here, so it then stays at zero and every
+    # later read of all counters is exact.
+    order = [REG_FRAMES] + [address for address in COUNTERS if address != REG_FRAMES]
+    for address in order:
         case.regw(address, rng.randrange(0x10000))
-        case.regr(address)
+        for other in COUNTERS:
+            case.regr(other)
     case.end()
     return case
 
