@@ -1,0 +1,17 @@
+# Kasos-TPG tool commands
+
+# synthesis: the script reads its inputs from the environment, and the summary keeps its estimate and errors
+SYNTH_RUN = gatesyn tools/synth.tcl
+SYNTH_SUMMARY = grep -E "FLOW-040|ERROR"
+
+# layout: one stage script a call, pinned to the flow's thread count
+LAYOUT_RUN = laypnr -threads $(THREADS) -no_splash -exit
+# lines of a layout log that mark an error, and an SDC name that matched nothing
+LAYOUT_ERRORS = ^(\[ERROR|Error)
+LAYOUT_SDC_MISSES = WARNING STA-[0-9]{4}\].* not found
+
+# equivalence of a netlist with the RTL: netlist, output folder
+EQUIV_RUN = tools/equiv.sh
+
+# the tools' own versions, for the run record
+TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
