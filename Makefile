@@ -1,0 +1,187 @@
+# Kasos-TPG build
+
+include flow/config.mk
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD = build/$(DESIGN)
+KIT = $(BUILD)/kit
+SYNTH = $(BUILD)/synth
+LAYOUT = $(BUILD)/layout
+REPORTS = $(LAYOUT)/reports
+LOGS = $(BUILD)/logs
+STAMPS = $(BUILD)/stamps
+
+export FLOW_DIR = flow
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FUNC = constraints/$(DESIGN).func.sdc
+export SDC_SHIFT = constraints/$(DESIGN).shift.sdc
+SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/$(DESIGN).common.sdc
+export SRAM_LIB = $(KIT)/$(SRAM)_TT_1p8V_25C.lib
+export SRAM_LEF = $(KIT)/$(SRAM).lef
+BANNED = $(KIT)/banned.txt
+export SYNTH_NETLIST = $(SYNTH)/$(DESIGN).synth.v
+export STAGES = $(SYNTH)/stages
+export FLOORPLAN_PLAN = $(LAYOUT)/floorplan_plan.tcl
+export PIN_PLAN = $(LAYOUT)/pin_plan.tcl
+export EQUIV_BUDGET = 1800
+export DONT_USE_CELLS = $(DONT_USE_KIT) $(shell cat $(BANNED) 2>/dev/null)
+PLACED = $(LAYOUT)/6_place
+
+# Each stage depends on a stamp that holds the hash of its inputs and
+# settings. The stamp is rewritten only when that hash changes, so a stage
+# reruns when the content of an input changes and not when only its date does.
+define stamp
+@mkdir -p $(STAMPS); new=$@.$$$$; \
+{ sha256sum $(1) | sed 's/ .*\// /'; echo '$(strip $(2))'; } > $$new; \
+if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# stage script with its log: script, output stage, input stage
+define layout_stage
+@mkdir -p $(LAYOUT) $(LOGS)
+@echo "layout: $(notdir $(2)) from $(notdir $(3))"
+@rm -f $(2).odb $(2).def
+STAGE_IN=$(3) STAGE_OUT=$(2) $(LAYOUT_RUN) $(1) 2>&1 | tee $(LOGS)/$(notdir $(2)).log > /dev/null
+@grep -E "$(LAYOUT_ERRORS)" $(LOGS)/$(notdir $(2)).log && exit 1 || true
+@test -s $(2).odb
+endef
+
+.PHONY: all kit synth cells floorplan pins grid taps scan place report picture \
+	check-place equiv-place signoff-early versions clean FORCE
+
+all: report
+
+# run-time views of the SRAM: Liberty without the pin slew limit, LEF with antenna areas
+kit: $(SRAM_LIB) $(SRAM_LEF) $(BANNED)
+
+$(STAMPS)/kit.hash: FORCE
+	$(call stamp,$(SRAM_LIB_KIT) $(SRAM_LEF_KIT) $(LIB_SLOW) flow/macro_views.py flow/cells.py,$(BAN_UPDATE_CELLS))
+
+$(SRAM_LIB) $(SRAM_LEF) $(BANNED) &: $(STAMPS)/kit.hash
+	python3 flow/macro_views.py --lib $(SRAM_LIB_KIT) --lef $(SRAM_LEF_KIT) --out-lib $(SRAM_LIB) --out-lef $(SRAM_LEF)
+	@if [ "$(BAN_UPDATE_CELLS)" = 1 ]; then python3 flow/cells.py --lib $(LIB_SLOW) --banned-list $(BANNED); else : > $(BANNED); fi
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth.hash: $(SRAM_LIB) $(SRAM_LEF) $(BANNED) FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) $(BANNED),$(DONT_USE_KIT) $(THREADS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.hash
+	@mkdir -p $(SYNTH) $(LOGS)
+	@echo "synth: $(DESIGN)"
+	rm -rf $(STAGES) $@
+	SYNTH_DIR=$(SYNTH) SYNTH_LIBS="$(LIB_SLOW) $(SRAM_LIB)" CELL_LEFS="$(SC_LEF) $(SRAM_LEF)" SYNTH_SDC=$(SDC_FUNC) \
+	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log | $(SYNTH_SUMMARY) || true
+	@test -s $@
+	python3 flow/cells.py --lib $(LIB_SLOW) --lib $(SRAM_LIB) --netlist $@ --limit-pct $(BANNED_SHARE_PCT) | tee $(SYNTH)/cells_by_unit.txt
+
+cells: $(SYNTH_NETLIST)
+	@cat $(SYNTH)/cells_by_unit.txt
+
+# floorplan: outline, macros, keep-outs
+floorplan: $(LAYOUT)/1_floorplan.odb
+
+$(STAMPS)/floorplan.hash: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF) flow/floorplan.py flow/floorplan.tcl flow/cells.py,\
+	$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(CORE_SIZE) $(MACRO_CHANNEL) $(MACRO_SIDE_CHANNEL) $(MACRO_WEST_FIELD) \
+	$(MACRO_HALO) $(MACRO_EDGE_GRID) $(MACRO_EDGE_OFFSET) $(DRIVER_KEEPOUT_DEPTH) \
+	$(FIELD_WEST) $(FIELD_EAST) $(FIELD_DENSITY) $(BUS_ENTRY) $(BUS_MIDWAY) $(BUS_REGION_WIDTH))
+
+$(LAYOUT)/1_floorplan.odb: $(STAMPS)/floorplan.hash
+	@mkdir -p $(LAYOUT)
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --lib $(LIB_SLOW) --lib $(SRAM_LIB) --macro-lef $(SRAM_LEF) --out $(FLOORPLAN_PLAN)
+	$(call layout_stage,flow/floorplan.tcl,$(LAYOUT)/1_floorplan,)
+
+# pins: hit west, stub east, the rest south
+pins: $(LAYOUT)/2_pins.odb
+
+$(STAMPS)/pins.hash: $(LAYOUT)/1_floorplan.odb FORCE
+	$(call stamp,$(LAYOUT)/1_floorplan.odb $(FLOORPLAN_PLAN) flow/pins.py flow/pins.tcl flow/open.tcl,\
+	$(PIN_LAYER_SIDE) $(PIN_LAYER_SOUTH) $(PIN_PITCH_SIDE) $(PIN_PITCH_SOUTH))
+
+$(LAYOUT)/2_pins.odb: $(STAMPS)/pins.hash
+	python3 flow/pins.py --netlist $(SYNTH_NETLIST) --plan $(FLOORPLAN_PLAN) --out $(PIN_PLAN)
+	$(call layout_stage,flow/pins.tcl,$(LAYOUT)/2_pins,$(LAYOUT)/1_floorplan)
+
+# power grid
+grid: $(LAYOUT)/3_grid.odb
+
+$(STAMPS)/grid.hash: $(LAYOUT)/2_pins.odb FORCE
+	$(call stamp,$(LAYOUT)/2_pins.odb flow/grid.tcl flow/open.tcl,\
+	$(GRID_RAIL_WIDTH) $(GRID_MET4_WIDTH) $(GRID_MET4_PITCH) $(GRID_MET5_WIDTH) $(GRID_MET5_PITCH) $(GRID_MET5_OFFSET))
+
+$(LAYOUT)/3_grid.odb: $(STAMPS)/grid.hash
+	$(call layout_stage,flow/grid.tcl,$(LAYOUT)/3_grid,$(LAYOUT)/2_pins)
+
+# taps
+taps: $(LAYOUT)/4_taps.odb
+
+$(STAMPS)/taps.hash: $(LAYOUT)/3_grid.odb FORCE
+	$(call stamp,$(LAYOUT)/3_grid.odb flow/taps.tcl flow/open.tcl,$(TAP_DISTANCE) $(TAP_CELL))
+
+$(LAYOUT)/4_taps.odb: $(STAMPS)/taps.hash
+	$(call layout_stage,flow/taps.tcl,$(LAYOUT)/4_taps,$(LAYOUT)/3_grid)
+
+# scan flip-flops
+scan: $(LAYOUT)/5_scan.odb
+
+$(STAMPS)/scan.hash: $(LAYOUT)/4_taps.odb FORCE
+	$(call stamp,$(LAYOUT)/4_taps.odb flow/scan.tcl flow/open.tcl,)
+
+$(LAYOUT)/5_scan.odb: $(STAMPS)/scan.hash
+	$(call layout_stage,flow/scan.tcl,$(LAYOUT)/5_scan,$(LAYOUT)/4_taps)
+
+# pin drivers and timing-driven global placement
+place: $(PLACED).odb
+
+$(STAMPS)/place.hash: $(LAYOUT)/5_scan.odb $(BANNED) FORCE
+	$(call stamp,$(LAYOUT)/5_scan.odb $(BANNED) $(SDC_FILES) flow/place.tcl flow/open.tcl,\
+	$(DRIVER_CELL) $(PLACE_DENSITY) $(PLACE_SEED) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_KIT))
+
+$(PLACED).odb: $(STAMPS)/place.hash
+	$(call layout_stage,flow/place.tcl,$(PLACED),$(LAYOUT)/5_scan)
+
+# placed timing, congestion and the checks that CI holds the layout to
+report: $(REPORTS)/place_checks.txt
+
+$(STAMPS)/report.hash: $(PLACED).odb FORCE
+	$(call stamp,$(PLACED).odb $(SDC_FILES) flow/report.tcl flow/open.tcl,)
+
+$(REPORTS)/place_checks.txt: $(STAMPS)/report.hash
+	@mkdir -p $(REPORTS)
+	STAGE_IN=$(PLACED) REPORT_DIR=$(REPORTS) $(LAYOUT_RUN) flow/report.tcl 2>&1 | tee $(LOGS)/report.log > /dev/null
+	@grep -E "^report:" $(LOGS)/report.log
+	@test -s $@
+
+picture: $(REPORTS)/place.png
+
+$(REPORTS)/place.png: $(PLACED).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	@test -s $@
+
+check-place: report picture
+	@if grep -q FAIL $(REPORTS)/place_checks.txt; then grep FAIL $(REPORTS)/place_checks.txt; exit 1; fi
+	@if grep -E "$(LAYOUT_SDC_MISSES)" $(LOGS)/report.log; then echo "FAIL: an SDC name matches nothing"; exit 1; fi
+	python3 tests/check_floorplan.py --def $(PLACED).def --lib $(LIB_SLOW) --lib $(SRAM_LIB) --lef $(SC_LEF) --lef $(SRAM_LEF) \
+	  --netlist $(SYNTH_NETLIST) | tee $(REPORTS)/check_floorplan.txt
+
+# equivalence of the placed netlist with the RTL, scan shift held off
+equiv-place: $(PLACED).odb
+	$(EQUIV_RUN) $(PLACED).v $(BUILD)/equiv_place
+
+# sign-off's early checks of the constraints and taps on the placed design
+signoff-early: $(PLACED).odb
+	signoff run signoff/$(DESIGN).toml --early $(PLACED).def --out build/signoff_early -j 4
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)/kit $(SYNTH) $(LAYOUT) $(STAMPS) $(LOGS) $(BUILD)/equiv_place
+
+FORCE:
