@@ -22,13 +22,12 @@ export SDC_SHIFT = constraints/$(DESIGN).shift.sdc
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/$(DESIGN).common.sdc
 export SRAM_LIB = $(KIT)/$(SRAM)_TT_1p8V_25C.lib
 export SRAM_LEF = $(KIT)/$(SRAM).lef
-BANNED = $(KIT)/banned.txt
 export SYNTH_NETLIST = $(SYNTH)/$(DESIGN).synth.v
 export STAGES = $(SYNTH)/stages
 export FLOORPLAN_PLAN = $(LAYOUT)/floorplan_plan.tcl
 export PIN_PLAN = $(LAYOUT)/pin_plan.tcl
 export EQUIV_BUDGET = 1800
-export DONT_USE_CELLS = $(DONT_USE_KIT) $(shell cat $(BANNED) 2>/dev/null)
+export DONT_USE_CELLS = $(DONT_USE_KIT) $(DONT_USE_UPDATE)
 PLACED = $(LAYOUT)/6_place
 
 # Each stage depends on a stamp that holds the hash of its inputs and
@@ -56,20 +55,19 @@ endef
 all: report
 
 # run-time views of the SRAM: Liberty without the pin slew limit, LEF with antenna areas
-kit: $(SRAM_LIB) $(SRAM_LEF) $(BANNED)
+kit: $(SRAM_LIB) $(SRAM_LEF)
 
 $(STAMPS)/kit.hash: FORCE
-	$(call stamp,$(SRAM_LIB_KIT) $(SRAM_LEF_KIT) $(LIB_SLOW) flow/macro_views.py flow/cells.py,$(BAN_UPDATE_CELLS))
+	$(call stamp,$(SRAM_LIB_KIT) $(SRAM_LEF_KIT) flow/macro_views.py,)
 
-$(SRAM_LIB) $(SRAM_LEF) $(BANNED) &: $(STAMPS)/kit.hash
+$(SRAM_LIB) $(SRAM_LEF) &: $(STAMPS)/kit.hash
 	python3 flow/macro_views.py --lib $(SRAM_LIB_KIT) --lef $(SRAM_LEF_KIT) --out-lib $(SRAM_LIB) --out-lef $(SRAM_LEF)
-	@if [ "$(BAN_UPDATE_CELLS)" = 1 ]; then python3 flow/cells.py --lib $(LIB_SLOW) --banned-list $(BANNED); else : > $(BANNED); fi
 
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(STAMPS)/synth.hash: $(SRAM_LIB) $(SRAM_LEF) $(BANNED) FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) $(BANNED),$(DONT_USE_KIT) $(THREADS))
+$(STAMPS)/synth.hash: $(SRAM_LIB) $(SRAM_LEF) FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF),$(DONT_USE_CELLS) $(THREADS))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 	@mkdir -p $(SYNTH) $(LOGS)
@@ -139,9 +137,9 @@ $(LAYOUT)/5_scan.odb: $(STAMPS)/scan.hash
 # pin drivers and timing-driven global placement
 place: $(PLACED).odb
 
-$(STAMPS)/place.hash: $(LAYOUT)/5_scan.odb $(BANNED) FORCE
-	$(call stamp,$(LAYOUT)/5_scan.odb $(BANNED) $(SDC_FILES) flow/place.tcl flow/open.tcl,\
-	$(DRIVER_CELL) $(PLACE_DENSITY) $(PLACE_SEED) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_KIT))
+$(STAMPS)/place.hash: $(LAYOUT)/5_scan.odb FORCE
+	$(call stamp,$(LAYOUT)/5_scan.odb $(SDC_FILES) flow/place.tcl flow/open.tcl,\
+	$(DRIVER_CELL) $(PLACE_DENSITY) $(PLACE_SEED) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS))
 
 $(PLACED).odb: $(STAMPS)/place.hash
 	$(call layout_stage,flow/place.tcl,$(PLACED),$(LAYOUT)/5_scan)

@@ -19,17 +19,20 @@ export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
 # cells never used: probe and low-power cells of the kit
 export DONT_USE_KIT = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
-# Bar the cells that the kit update bans: without the bar they took 17% of
-# the instances, against the 6% that the update allows.
-export BAN_UPDATE_CELLS = 1
+# Bar the three cells of those that the kit update bans which synthesis uses
+# most. Unbarred, the banned cells took 17% of the instances, 90% of them
+# these three, against the 6% that the update's ECO can afford. The rest
+# stay, so that the ECO has real replacements to make.
+export DONT_USE_UPDATE = sky130_fd_sc_hd__a22oi_1 sky130_fd_sc_hd__a221oi_1 sky130_fd_sc_hd__o22ai_1
 export BANNED_SHARE_PCT = 6
 
 # floorplan: starting utilization of cells with scan and macros, core width over height
 export CORE_UTILIZATION = 44
 export CORE_ASPECT = 1.6
 export CORE_MARGIN = 10
-# fixed outline {width height} of the core, once the RTL is frozen; empty derives it from the netlist
-export CORE_SIZE =
+# fixed outline {width height} of the core, derived at 44% from the
+# synthesized area with scan (397,400 + 55,100 um2) and the macros (1,525,700 um2)
+export CORE_SIZE = 2680.88 1675.52
 
 # macro field: two rows of four, read edges on the central channel
 export MACRO_CHANNEL = 200
