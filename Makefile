@@ -2,6 +2,7 @@
 
 include flow/config.mk
 include tools/tools.mk
+-include tests/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
