@@ -3,6 +3,7 @@
 include flow/config.mk
 include tools/tools.mk
 -include tests/checks.mk
+.DEFAULT_GOAL := all
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
