@@ -22,6 +22,8 @@ module kasos_regfile
     output logic [511:0]           drift_table,
     output logic [63:0]            layer_stagger,
     output logic [1023:0]          row_offset,
+    input  logic [3*ENGINES-1:0]   fit_row,
+    output logic [128*ENGINES-1:0] fit_row_offset,
 
     input  logic                   aligned,
     input  logic                   resync_pending,
@@ -188,6 +190,13 @@ module kasos_regfile
 
     assign offset[entry] = value;
     assign row_offset[16*entry +: 16] = value;
+  end
+
+  // hand each fit engine the eight offsets of its candidate's row
+  // The mux sits beside the table, so that 128 wires rather than the whole
+  // table cross the die to each engine in the east field.
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_fit_row
+    assign fit_row_offset[128*engine +: 128] = row_offset[128*fit_row[3*engine +: 3] +: 128];
   end
 
   // read

@@ -80,6 +80,8 @@ module kasos_tpg #(
   logic [511:0]  drift_table;
   logic [63:0]   layer_stagger;
   logic [1023:0] row_offset;
+  logic [3*E-1:0] cand_row;
+  logic [128*E-1:0] fit_row_offset;
   logic          aligned;
   logic          resync_pending;
   logic          busy;
@@ -104,6 +106,8 @@ module kasos_tpg #(
       .drift_table      (drift_table),
       .layer_stagger    (layer_stagger),
       .row_offset       (row_offset),
+      .fit_row          (cand_row),
+      .fit_row_offset   (fit_row_offset),
       .aligned          (aligned),
       .resync_pending   (resync_pending),
       .busy             (busy),
@@ -312,7 +316,6 @@ module kasos_tpg #(
   logic           cand_start;
   logic [E-1:0]   cand_valid;
   logic [3*E-1:0] cand_bank;
-  logic [3*E-1:0] cand_row;
   logic [6*E-1:0] cand_bin;
   logic [1:0]     cand_slot;
   logic [7:0]     cand_frame;
@@ -396,7 +399,7 @@ module kasos_tpg #(
         .cand_slot      (cand_slot),
         .cand_frame     (cand_frame),
         .layer_stagger  (layer_stagger),
-        .row_offset     (row_offset),
+        .row_offsets    (fit_row_offset[128*engine +: 128]),
         .tzero_scale    (tzero_scale),
         .read_slot      (read_slot[2*engine +: 2]),
         .read_index     (read_index[3*engine +: 3]),
