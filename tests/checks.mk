@@ -1,0 +1,50 @@
+# Kasos-TPG own checks
+
+include tools/checks.mk
+
+OWN_CHECKS = scan-sim fourstate clock-report
+OWN_RESULTS = $(BUILD)/own_checks
+SCAN_CHAINS ?= $(LAYOUT)/scan_chains.txt
+SRAM_MODEL = tests/models/$(SRAM).v
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SIM_TIMEOUT = 1200
+CLOCK_TIMEOUT = 600
+
+# the final netlist, or the stitched placed one while there is none
+SCAN_NETLIST = $(or $(wildcard $(LAYOUT)/final.v),$(STITCHED).v)
+FOURSTATE_NETLIST = $(SYNTH_NETLIST)
+FOURSTATE_FRAMES = 4
+# The database carries the flow's routing layers, which the estimate of a DEF lacks.
+CLOCK_LAYOUT = $(or $(wildcard $(LAYOUT)/final.odb),$(LAYOUT)/final.def)
+SIGNOFF_PARASITICS = build/signoff/$(DESIGN)/parasitics
+
+export SIM_RUN GATE_MODELS SIM_ERRORS SIM_TIMEOUT SRAM_MODEL
+export CLOCK_RUN CLOCK_TIMEOUT CELL_LIB_DIR LAYOUT_ERRORS
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# scan shift through every chain, then out of shift and one register read
+scan-sim: stitch
+	bash tests/scan/scan_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(OWN_RESULTS)/scan
+
+# outputs known from reset on, in the RTL and the synthesized netlist
+fourstate: synth
+	bash tests/fourstate/fourstate.sh $(FOURSTATE_NETLIST) $(OWN_RESULTS)/fourstate $(FOURSTATE_FRAMES)
+
+# clock skew and insertion delay by corner and mode, a report only
+clock-report:
+	bash tests/clock/clock_report.sh $(CLOCK_LAYOUT) $(SIGNOFF_PARASITICS) $(OWN_RESULTS)/clock
+
+# every own check, each run to its end
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own checks: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "own checks: $$check FAILED"; \
+	  fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
