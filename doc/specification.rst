@@ -428,9 +428,14 @@ every read edge faces the central channel between the rows. That channel,
 about 200 um high, holds the eight vote loops beside their macros and the
 broadcast bus from west to east. The write edges face the north and south
 strips, and the side channels between the columns (60 um or more) carry each
-macro's side pins and write path. The hit input, queue, drift unit and tables
-sit west of the macros. The frame buffer, selector and fit engines sit east of
-them, beside the stub pins. The register port sits near the middle of the south
+macro's side pins and write path. The hit input sits in a field west of the
+macros, and the fit engines, selector and stub output in a field east of them,
+beside the stub pins. The queue, drift unit, tables and frame buffer are left
+to the placer, which puts them between the hit input and the channel, because
+holding them to the fields doubled the global route's wire length. Each fit
+engine takes only the eight offsets of its candidate's row from the tables,
+selected beside them, so that 128 wires rather than the whole table cross the
+die to each engine. The register port sits near the middle of the south
 edge. The broadcast bus has a pipeline register at the entry to the macro field
 and one midway, and both are counted in the vote latency.
 
