@@ -3,6 +3,7 @@
 include flow/config.mk
 include tools/tools.mk
 -include tests/checks.mk
+-include tests/ci.mk
 .DEFAULT_GOAL := all
 
 SHELL := /bin/bash
