@@ -15,3 +15,9 @@ EQUIV_RUN = tools/equiv.sh
 
 # the tools' own versions, for the run record
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
+
+# layout after placement: scan chains to the GDS, on the wider thread count
+LAYOUT_RUN_WIDE = laypnr -threads $(ROUTE_THREADS) -no_splash -exit
+
+# GDS merge of the final DEF with the cells' layouts, in KLayout
+GDS_RUN = klayout -zz -r flow/gds.py
