@@ -32,6 +32,10 @@ export PIN_PLAN = $(LAYOUT)/pin_plan.tcl
 export EQUIV_BUDGET = 1800
 export DONT_USE_CELLS = $(DONT_USE_KIT) $(DONT_USE_UPDATE)
 PLACED = $(LAYOUT)/6_place
+STITCHED = $(LAYOUT)/7_stitch
+export SCAN_CHAINS = $(LAYOUT)/scan_chains.txt
+export REPORT_DIR = $(REPORTS)
+export FINAL = $(LAYOUT)/final
 
 # Each stage depends on a stamp that holds the hash of its inputs and
 # settings. The stamp is rewritten only when that hash changes, so a stage
@@ -52,8 +56,19 @@ STAGE_IN=$(3) STAGE_OUT=$(2) $(LAYOUT_RUN) $(1) 2>&1 | tee $(LOGS)/$(notdir $(2)
 @test -s $(2).odb
 endef
 
+# stage script on the wider thread count of the stages after placement
+define route_stage
+@mkdir -p $(LAYOUT) $(LOGS)
+@echo "layout: $(notdir $(2)) from $(notdir $(3))"
+@rm -f $(2).odb $(2).def
+THREADS=$(ROUTE_THREADS) STAGE_IN=$(3) STAGE_OUT=$(2) $(LAYOUT_RUN_WIDE) $(1) 2>&1 | tee $(LOGS)/$(notdir $(2)).log | grep -E "^[a-z]+: " || true
+@grep -E "$(LAYOUT_ERRORS)" $(LOGS)/$(notdir $(2)).log && exit 1 || true
+@test -s $(2).odb
+endef
+
 .PHONY: all kit synth cells floorplan pins grid taps scan place report picture \
-	check-place equiv-place signoff-early versions clean FORCE
+	check-place equiv-place signoff-early versions clean FORCE \
+	fields stitch spares cts repair groute route eco fill final gds pictures signoff signoff-quick equiv-final kit-margin
 
 all: report
 
@@ -137,15 +152,24 @@ $(STAMPS)/scan.hash: $(LAYOUT)/4_taps.odb FORCE
 $(LAYOUT)/5_scan.odb: $(STAMPS)/scan.hash
 	$(call layout_stage,flow/scan.tcl,$(LAYOUT)/5_scan,$(LAYOUT)/4_taps)
 
+# south and vote loop fields, and the side channels kept free of logic
+fields: $(LAYOUT)/5_fields.odb
+
+$(STAMPS)/fields.hash: $(LAYOUT)/5_scan.odb FORCE
+	$(call stamp,$(LAYOUT)/5_scan.odb flow/fields.tcl flow/open.tcl,$(SOUTH_FIELD) $(SOUTH_FIELD_BOX))
+
+$(LAYOUT)/5_fields.odb: $(STAMPS)/fields.hash
+	$(call layout_stage,flow/fields.tcl,$(LAYOUT)/5_fields,$(LAYOUT)/5_scan)
+
 # pin drivers and timing-driven global placement
 place: $(PLACED).odb
 
-$(STAMPS)/place.hash: $(LAYOUT)/5_scan.odb FORCE
-	$(call stamp,$(LAYOUT)/5_scan.odb $(SDC_FILES) flow/place.tcl flow/open.tcl,\
+$(STAMPS)/place.hash: $(LAYOUT)/5_fields.odb FORCE
+	$(call stamp,$(LAYOUT)/5_fields.odb $(SDC_FILES) flow/place.tcl flow/open.tcl,\
 	$(DRIVER_CELL) $(PLACE_DENSITY) $(PLACE_SEED) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS))
 
 $(PLACED).odb: $(STAMPS)/place.hash
-	$(call layout_stage,flow/place.tcl,$(PLACED),$(LAYOUT)/5_scan)
+	$(call layout_stage,flow/place.tcl,$(PLACED),$(LAYOUT)/5_fields)
 
 # placed timing, congestion and the checks that CI holds the layout to
 report: $(REPORTS)/place_checks.txt
@@ -171,9 +195,141 @@ check-place: report picture
 	python3 tests/check_floorplan.py --def $(PLACED).def --lib $(LIB_SLOW) --lib $(SRAM_LIB) --lef $(SC_LEF) --lef $(SRAM_LEF) \
 	  --netlist $(SYNTH_NETLIST) | tee $(REPORTS)/check_floorplan.txt
 
-# equivalence of the placed netlist with the RTL, scan shift held off
-equiv-place: $(PLACED).odb
-	$(EQUIV_RUN) $(PLACED).v $(BUILD)/equiv_place
+# scan chains stitched by location, chain order in scan_chains.txt
+stitch: $(STITCHED).odb
+
+$(STAMPS)/stitch.hash: $(PLACED).odb FORCE
+	$(call stamp,$(PLACED).odb flow/stitch.tcl flow/open.tcl,$(SCAN_CLK_CHAINS) $(SCAN_BAND) $(PORT_BUFFER))
+
+$(STITCHED).odb: $(STAMPS)/stitch.hash
+	$(call route_stage,flow/stitch.tcl,$(STITCHED),$(PLACED))
+
+# spare cells, and room beside the cells that the kit update swaps
+spares: $(LAYOUT)/8_spares.odb
+
+$(STAMPS)/spares.hash: $(STITCHED).odb FORCE
+	$(call stamp,$(STITCHED).odb flow/spares.tcl flow/padding.tcl flow/open.tcl,$(SPARE_CELLS) $(SPARE_GRID) $(PAD_MASTERS) $(PAD_SITES) $(SWAP_MASTERS))
+
+$(LAYOUT)/8_spares.odb: $(STAMPS)/spares.hash
+	$(call route_stage,flow/spares.tcl,$(LAYOUT)/8_spares,$(STITCHED))
+
+# clock trees
+cts: $(LAYOUT)/9_cts.odb
+
+$(STAMPS)/cts.hash: $(LAYOUT)/8_spares.odb FORCE
+	$(call stamp,$(LAYOUT)/8_spares.odb $(SDC_FILES) flow/cts.tcl flow/padding.tcl flow/open.tcl,\
+	$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_TRUNK_LAYERS) $(DONT_USE_LAYOUT))
+
+$(LAYOUT)/9_cts.odb: $(STAMPS)/cts.hash
+	$(call route_stage,flow/cts.tcl,$(LAYOUT)/9_cts,$(LAYOUT)/8_spares)
+
+# setup and hold repair on the built tree, both corners and both modes
+repair: $(LAYOUT)/10_repair.odb
+
+$(STAMPS)/repair.hash: $(LAYOUT)/9_cts.odb FORCE
+	$(call stamp,$(LAYOUT)/9_cts.odb $(SDC_FILES) flow/repair.tcl flow/scenes.tcl flow/padding.tcl,\
+	$(RC_SCALE_SLOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TEST_PORTS) $(DONT_USE_LAYOUT))
+
+$(LAYOUT)/10_repair.odb: $(STAMPS)/repair.hash
+	$(call route_stage,flow/repair.tcl,$(LAYOUT)/10_repair,$(LAYOUT)/9_cts)
+
+# global route, repair on its parasitics, antenna repair
+groute: $(LAYOUT)/11_groute.odb
+
+$(STAMPS)/groute.hash: $(LAYOUT)/10_repair.odb FORCE
+	$(call stamp,$(LAYOUT)/10_repair.odb $(SDC_FILES) flow/groute.tcl flow/scenes.tcl flow/padding.tcl,\
+	$(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(SLEW_MARGIN) $(DIODE_CELL) $(ANTENNA_MARGIN) $(RC_SCALE_SLOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TEST_PORTS) $(DONT_USE_LAYOUT))
+
+$(LAYOUT)/11_groute.odb: $(STAMPS)/groute.hash
+	@mkdir -p $(REPORTS)
+	$(call route_stage,flow/groute.tcl,$(LAYOUT)/11_groute,$(LAYOUT)/10_repair)
+
+# detailed route
+route: $(LAYOUT)/12_route.odb
+
+$(STAMPS)/route.hash: $(LAYOUT)/11_groute.odb FORCE
+	$(call stamp,$(LAYOUT)/11_groute.odb $(SDC_FILES) flow/route.tcl flow/scenes.tcl,$(DRT_ITERATIONS) $(DRT_TIME_LIMIT) $(DRT_SEED) $(DRT_RETRIES))
+
+$(LAYOUT)/12_route.odb: $(STAMPS)/route.hash
+	$(call route_stage,flow/route.tcl,$(LAYOUT)/12_route,$(LAYOUT)/11_groute)
+
+# repair on extracted wires and reroute: the last violations
+eco: $(LAYOUT)/13_eco.odb
+
+$(STAMPS)/eco.hash: $(LAYOUT)/12_route.odb FORCE
+	$(call stamp,$(LAYOUT)/12_route.odb $(SDC_FILES) flow/eco.tcl flow/scenes.tcl flow/padding.tcl,\
+	$(RCX_RULES) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(RC_SCALE_SLOW) $(DIODE_CELL) $(ANTENNA_MARGIN) $(DRT_ITERATIONS) $(DRT_TIME_LIMIT) \
+	$(DRT_SEED) $(DRT_RETRIES) $(TEST_PORTS) $(DONT_USE_LAYOUT))
+
+$(LAYOUT)/13_eco.odb: $(STAMPS)/eco.hash
+	$(call route_stage,flow/eco.tcl,$(LAYOUT)/13_eco,$(LAYOUT)/12_route)
+
+# fillers
+fill: $(LAYOUT)/14_fill.odb
+
+$(STAMPS)/fill.hash: $(LAYOUT)/13_eco.odb FORCE
+	$(call stamp,$(LAYOUT)/13_eco.odb flow/fill.tcl flow/open.tcl,$(FILL_CELLS))
+
+$(LAYOUT)/14_fill.odb: $(STAMPS)/fill.hash
+	$(call route_stage,flow/fill.tcl,$(LAYOUT)/14_fill,$(LAYOUT)/13_eco)
+
+# final database, DEF and netlist, where signoff/kasos_tpg.toml expects them
+final: $(FINAL).def
+
+$(STAMPS)/final.hash: $(LAYOUT)/14_fill.odb FORCE
+	$(call stamp,$(LAYOUT)/14_fill.odb flow/final.tcl flow/open.tcl,$(FILL_CELLS))
+
+$(FINAL).def: $(STAMPS)/final.hash
+	@echo "layout: final from 14_fill"
+	@rm -f $(FINAL).odb $(FINAL).def $(FINAL).v
+	THREADS=$(ROUTE_THREADS) STAGE_IN=$(LAYOUT)/14_fill $(LAYOUT_RUN_WIDE) flow/final.tcl 2>&1 | tee $(LOGS)/final.log | grep -E "^final: " || true
+	@grep -E "$(LAYOUT_ERRORS)" $(LOGS)/final.log && exit 1 || true
+	@test -s $(FINAL).odb && test -s $(FINAL).v
+
+# GDS: the final DEF merged with the layouts of the cells and the macros
+gds: $(FINAL).gds
+
+$(FINAL).gds: $(FINAL).def flow/gds.py
+	@rm -f $@
+	$(GDS_RUN) -rd design=$(FINAL).def -rd out=$@ -rd lyt=$(LYT) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(abspath $(SRAM_LEF))" -rd gds="$(SC_GDS) $(SRAM_GDS)" 2>&1 | tee $(LOGS)/gds.log
+	@test -s $@
+
+# pictures of the placed and the routed design for the run record
+pictures: runs/kasos_tpg_placed.png runs/kasos_tpg_routed.png
+
+runs/kasos_tpg_placed.png: $(PLACED).odb flow/snapshot.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE=$@ openroad -no_splash -exit flow/snapshot.tcl > $(LOGS)/snapshot_placed.log 2>&1
+	@test -s $@
+
+runs/kasos_tpg_routed.png: $(FINAL).def flow/snapshot.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE=$@ openroad -no_splash -exit flow/snapshot.tcl > $(LOGS)/snapshot_routed.log 2>&1
+	@test -s $@
+
+# equivalence of the final netlist with the RTL, scan shift held off
+equiv-final: $(FINAL).def
+	$(EQUIV_RUN) $(FINAL).v $(BUILD)/equiv_final
+
+# the whole sign-off on the final layout, its figures recorded in runs/signoff.csv,
+# and its timing and electrical checks alone
+signoff: $(FINAL).gds
+	signoff run signoff/$(DESIGN).toml --record -j 8
+
+signoff-quick: $(FINAL).def
+	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff_quick -j 8
+
+# setup slack at the slow corner with the kit update's wire capacitance on sign-off's own
+# extraction, every capacitance scaled by the update's largest factor; run after signoff-quick
+kit-margin:
+	@test -s build/signoff_quick/parasitics/ss_100C_1v60.spef || { echo "kit-margin: run make signoff-quick first"; exit 1; }
+	python3 flow/scale_spef.py build/signoff_quick/parasitics/ss_100C_1v60.spef --scale $(KIT_CAP_SCALE) --out $(BUILD)/kit_margin.spef
+	SIGNOFF_ODB=build/signoff_quick/layout/final.odb SCALED_SPEF=$(BUILD)/kit_margin.spef \
+	  openroad -no_splash -exit flow/kit_margin.tcl > $(LOGS)/kit_margin.log 2>&1
+	@grep "^kit_margin:" $(LOGS)/kit_margin.log
+
+# equivalence of the stitched netlist with the RTL, scan shift held off
+equiv-place: $(STITCHED).odb
+	$(EQUIV_RUN) $(STITCHED).v $(BUILD)/equiv_place
 
 # sign-off's early checks of the constraints and taps on the placed design
 signoff-early: $(PLACED).odb
@@ -183,6 +339,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/kit $(SYNTH) $(LAYOUT) $(STAMPS) $(LOGS) $(BUILD)/equiv_place
+	rm -rf $(BUILD)/kit $(SYNTH) $(LAYOUT) $(STAMPS) $(LOGS) $(BUILD)/equiv_place $(BUILD)/equiv_final
 
 FORCE:

@@ -43,16 +43,21 @@ export MACRO_EDGE_GRID = 6.9
 export MACRO_EDGE_OFFSET = 0.8
 
 # units held to the fields at either end of the data flow, and the broadcast bus registers
-# The sequencer, drift unit and tables are left free: the row offset and layer
-# stagger tables feed the fit engines in the east too, and holding them, or
-# the sequencer, to the west field overflowed global routing over 5 to 19% of
-# the die. The east units settle beside the stub pins unaided.
+# The sequencer, drift unit and tables are left free: holding them to the west
+# field, with the frame buffer in the east, doubled the global route's wire
+# length and its overflow. The fit engines, which now take only one row of
+# offsets from the tables, go east beside the stub pins: that raised placed
+# setup slack from 0.03 to 0.78 ns for 4% more wire.
 export FIELD_WEST = u_hit_input
-export FIELD_EAST =
-export FIELD_DENSITY = 0.5
+export FIELD_EAST = g_fit u_frame_buffer u_selector u_stub_output
+export FIELD_DENSITY = 0.35
 export BUS_ENTRY = u_bus_entry
 export BUS_MIDWAY = u_bus_mid
 export BUS_REGION_WIDTH = 120
+
+# south field for the tables and their readers, {x1 y1 x2 y2} in um below the lower macro row
+export SOUTH_FIELD = u_regfile. u_reg_port. u_vote_sequencer.
+export SOUTH_FIELD_BOX = 1300 11 2380 326
 
 # sites kept for the drivers of the slew-limited SRAM pins
 export DRIVER_CELL = sky130_fd_sc_hd__buf_8
@@ -83,3 +88,86 @@ export MAX_ROUTING_LAYER = met4
 # global placement
 export PLACE_DENSITY = 0.55
 export PLACE_SEED = 1
+
+# scan chains: eight on clk, one on reg_clk, stitched in bands of five rows; input port buffers
+export SCAN_CLK_CHAINS = 8
+export SCAN_BAND = 13.6
+export PORT_BUFFER = sky130_fd_sc_hd__buf_2
+
+# spare cells: a cluster of gates and a flip-flop at each point of a grid over the core
+export SPARE_CELLS = sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 \
+	sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__o21ai_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__dfxtp_1
+export SPARE_GRID = 6 6
+
+# test controls, held constant by case analysis in both modes
+export TEST_PORTS = scan_en test_mode
+
+# kit update: room beside the x1 AOI and OAI cells that it bans, for their x2
+export PAD_MASTERS = sky130_fd_sc_hd__a2111oi_0 sky130_fd_sc_hd__a2111oi_1 sky130_fd_sc_hd__a211oi_1 sky130_fd_sc_hd__a221oi_1 \
+	sky130_fd_sc_hd__a222oi_1 sky130_fd_sc_hd__a22oi_1 sky130_fd_sc_hd__a2bb2oi_1 sky130_fd_sc_hd__a311oi_1 sky130_fd_sc_hd__a31oi_1 \
+	sky130_fd_sc_hd__a32oi_1 sky130_fd_sc_hd__a41oi_1 sky130_fd_sc_hd__o2111ai_1 sky130_fd_sc_hd__o211ai_1 sky130_fd_sc_hd__o221ai_1 \
+	sky130_fd_sc_hd__o22ai_1 sky130_fd_sc_hd__o2bb2ai_1 sky130_fd_sc_hd__o311ai_0 sky130_fd_sc_hd__o311ai_1 sky130_fd_sc_hd__o31ai_1 \
+	sky130_fd_sc_hd__o32ai_1 sky130_fd_sc_hd__o41ai_1
+export PAD_SITES = 3
+
+# cells swapped after placement, {from to}: and2_0 broke npc.2 in five places at sign-off
+export SWAP_MASTERS = sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1
+
+# cells that no layout step adds: those of the kit update's ban that synthesis may still use,
+# and those swapped out above
+export DONT_USE_LAYOUT = $(DONT_USE_CELLS) $(PAD_MASTERS) sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__dlygate4sd* \
+	sky130_fd_sc_hd__and2_0
+
+# layout stages after placement
+export ROUTE_THREADS = 8
+export LIB_FAST = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export SRAM_LIB_NAME = $(SRAM)_TT_1p8V_25C_lib
+
+# clock tree: strong clock buffers only, skew bounded, trunks on met3 and met4
+# Leaves of clkbuf_4 gave 245 ps at the registers at the typical corner, over sign-off's 150.
+export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_8
+export CTS_MAX_SKEW = 0.3
+export CTS_MAX_SLEW = 0.20
+export CTS_TRUNK_LAYERS = met3-met4
+
+# post-tree repair: the kit update's added wire capacitance at the slow corner, and its
+# largest factor on every wire for the check of the routed layout
+export RC_SCALE_SLOW = met1 1.10 met2 1.10 met3 1.10 met4 1.06 met5 1.06
+export KIT_CAP_SCALE = 1.10
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN = 0.05
+
+# global route: met1 to met4, with room held back on the lower layers for detailed routing, and a
+# margin on slew in its repair, since sign-off's extraction found 95 pins over what estimates had met
+export SLEW_MARGIN = 20
+export GRT_ADJUSTMENT = met1 0.40 met2 0.25 met3 0.05 met4 0.05
+export GRT_ITERATIONS = 100
+
+# antennas: diodes and repeaters with a margin under the kit's ratios
+export DIODE_CELL = sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN = 30
+
+# detailed route, bounded in time, and called again from the wires left while violations fall
+export DRT_ITERATIONS = 64
+export DRT_RETRIES = 3
+export DRT_TIME_LIMIT = 5400
+export DRT_SEED = 1
+
+# routed ECO: timing on wires extracted with the kit's largest rules, as sign-off's slow corner
+# A margin on slew here added 140 buffers at the south mouth of the side channel between
+# macros 2 and 3, and left 45 router violations there; the margin goes before global routing.
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export ECO_SETUP_MARGIN = 0.05
+
+# fill: plain fillers, since decap cells put in after routing can break spacing to wires
+export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# GDS: the kit's layer map, the cells' and the macro's own layouts
+export LYT = $(PLATFORM_DIR)/sky130hd.lyt
+export SC_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# pictures for the run record, in um a pixel
+export PICTURE_RESOLUTION = 4.0

@@ -1,0 +1,31 @@
+# Kasos-TPG routed ECO
+
+source $::env(FLOW_DIR)/scenes.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
+set_dont_use $::env(DONT_USE_LAYOUT)
+source $::env(FLOW_DIR)/padding.tcl
+set reports $::env(REPORT_DIR)
+
+# time the routed wires
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+slack_line eco "routed"
+
+# repair slew, load, setup and hold on the routed wires, then reroute what changed
+global_route -start_incremental
+repair_design_all
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+global_route -end_incremental
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+set violations [route_detail $reports/eco_drc.rpt]
+puts "eco: $violations router violations left"
+puts "eco: [check_antennas -report_file $reports/antenna_eco.rpt] antenna violations left"
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+slack_line eco "rerouted"
+report_design_area
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def

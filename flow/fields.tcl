@@ -1,0 +1,115 @@
+# Kasos-TPG south field and side channels
+
+source $::env(FLOW_DIR)/open.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+
+# the macros, and the edges of the central channel
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM)} {
+    lappend macros $inst
+  }
+}
+set lower [lmap inst $macros {expr {[$inst getOrient] eq "R0" ? [[$inst getBBox] yMax] : [list]}}]
+set upper [lmap inst $macros {expr {[$inst getOrient] eq "MX" ? [[$inst getBBox] yMin] : [list]}}]
+set lower [tcl::mathfunc::max {*}[join $lower]]
+set upper [tcl::mathfunc::min {*}[join $upper]]
+
+# hold a unit's cells to a field of the core, unless a field holds them already
+proc hold_to_field {name box prefixes} {
+  upvar #0 block block
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $block $name]
+  $region addGroup $group
+  set members 0
+  foreach cell [$block getInsts] {
+    if {[$cell getGroup] ne "NULL" || [[$cell getMaster] isBlock]} continue
+    set cell_name [$cell getName]
+    foreach prefix $prefixes {
+      if {[string first $prefix $cell_name] == 0} {
+        $group addInst $cell
+        incr members
+        break
+      }
+    }
+  }
+  return $members
+}
+
+# logic of a unit ahead of a register's data pins, back to other registers or units
+proc data_cone {registers pin unit} {
+  set cone {}
+  set seen [dict create]
+  set nets [lmap register $registers {[$register findITerm $pin] getNet}]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string first $unit [$inst getName]] != 0 || [$inst findITerm CLK] ne "NULL"} continue
+      lappend cone $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# Hold the tables, the register port and the vote sequencer to the south
+# strip beside the register pins: wide table buses join them, and left free
+# they crowded the east end of the channel and its side channels.
+set south [lmap value $::env(SOUTH_FIELD_BOX) {ord::microns_to_dbu $value}]
+set members [hold_to_field south $south $::env(SOUTH_FIELD)]
+puts "fields: $members cells of $::env(SOUTH_FIELD) held to the south field"
+
+# Synthesis moves each fit engine's choice of a row of offsets out of the
+# tables into the engine, so that the whole table runs to both engines. Hold
+# that choice, the logic ahead of the engine's offsets register, beside the
+# tables too, so that only the chosen row crosses to the east field.
+set south_group [$block findGroup south]
+set engines [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\.u_fit\.offsets} [$inst getName] -> unit]} {
+    dict lappend engines $unit $inst
+  }
+}
+dict for {unit registers} $engines {
+  set cone [data_cone $registers D $unit]
+  foreach inst $cone {
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    $south_group addInst $inst
+  }
+  puts "fields: [llength $cone] cells ahead of [llength $registers] offset registers of [string map {\\ {}} $unit] held to the south field"
+}
+
+# Keep logic out of the side channels between the macro columns, which carry
+# the write paths and side pins; filled with logic, their mouths overflowed.
+set columns [lsort -integer -unique [lmap inst $macros {[$inst getBBox] xMin}]]
+set width [[lindex $macros 0] getBBox]
+set width [expr {[$width xMax] - [$width xMin]}]
+set bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+set top [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMax}]]
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+  set x1 [expr {$left + $width + $halo}]
+  set x2 [expr {$right - $halo}]
+  foreach {y1 y2} [list $bottom $lower $upper $top] {
+    set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    $blockage setSoft
+  }
+}
+puts "fields: side channels kept free of logic between [llength $columns] macro columns"
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
