@@ -238,7 +238,7 @@ groute: $(LAYOUT)/11_groute.odb
 
 $(STAMPS)/groute.hash: $(LAYOUT)/10_repair.odb FORCE
 	$(call stamp,$(LAYOUT)/10_repair.odb $(SDC_FILES) flow/groute.tcl flow/scenes.tcl flow/padding.tcl,\
-	$(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(SLEW_MARGIN) $(DIODE_CELL) $(ANTENNA_MARGIN) $(RC_SCALE_SLOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TEST_PORTS) $(DONT_USE_LAYOUT))
+	$(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(DIODE_CELL) $(ANTENNA_MARGIN) $(RC_SCALE_SLOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TEST_PORTS) $(DONT_USE_LAYOUT))
 
 $(LAYOUT)/11_groute.odb: $(STAMPS)/groute.hash
 	@mkdir -p $(REPORTS)
@@ -258,7 +258,7 @@ eco: $(LAYOUT)/13_eco.odb
 
 $(STAMPS)/eco.hash: $(LAYOUT)/12_route.odb FORCE
 	$(call stamp,$(LAYOUT)/12_route.odb $(SDC_FILES) flow/eco.tcl flow/scenes.tcl flow/padding.tcl,\
-	$(RCX_RULES) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(RC_SCALE_SLOW) $(DIODE_CELL) $(ANTENNA_MARGIN) $(DRT_ITERATIONS) $(DRT_TIME_LIMIT) \
+	$(RCX_RULES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(RC_SCALE_SLOW) $(DIODE_CELL) $(ANTENNA_MARGIN) $(DRT_ITERATIONS) $(DRT_TIME_LIMIT) \
 	$(DRT_SEED) $(DRT_RETRIES) $(TEST_PORTS) $(DONT_USE_LAYOUT))
 
 $(LAYOUT)/13_eco.odb: $(STAMPS)/eco.hash
@@ -319,11 +319,12 @@ signoff-quick: $(FINAL).def
 	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff_quick -j 8
 
 # setup slack at the slow corner with the kit update's wire capacitance on sign-off's own
-# extraction, every capacitance scaled by the update's largest factor; run after signoff-quick
+# extraction, every capacitance scaled by the update's largest factor; run after a sign-off
+SIGNOFF_OUT ?= build/signoff_quick
 kit-margin:
-	@test -s build/signoff_quick/parasitics/ss_100C_1v60.spef || { echo "kit-margin: run make signoff-quick first"; exit 1; }
-	python3 flow/scale_spef.py build/signoff_quick/parasitics/ss_100C_1v60.spef --scale $(KIT_CAP_SCALE) --out $(BUILD)/kit_margin.spef
-	SIGNOFF_ODB=build/signoff_quick/layout/final.odb SCALED_SPEF=$(BUILD)/kit_margin.spef \
+	@test -s $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || { echo "kit-margin: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
+	python3 flow/scale_spef.py $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef --scale $(KIT_CAP_SCALE) --out $(BUILD)/kit_margin.spef
+	SIGNOFF_ODB=$(SIGNOFF_OUT)/layout/final.odb SCALED_SPEF=$(BUILD)/kit_margin.spef \
 	  openroad -no_splash -exit flow/kit_margin.tcl > $(LOGS)/kit_margin.log 2>&1
 	@grep "^kit_margin:" $(LOGS)/kit_margin.log
 

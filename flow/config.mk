@@ -139,9 +139,7 @@ export KIT_CAP_SCALE = 1.10
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.05
 
-# global route: met1 to met4, with room held back on the lower layers for detailed routing, and a
-# margin on slew in its repair, since sign-off's extraction found 95 pins over what estimates had met
-export SLEW_MARGIN = 20
+# global route: met1 to met4, with room held back on the lower layers for detailed routing
 export GRT_ADJUSTMENT = met1 0.40 met2 0.25 met3 0.05 met4 0.05
 export GRT_ITERATIONS = 100
 
@@ -155,11 +153,12 @@ export DRT_RETRIES = 3
 export DRT_TIME_LIMIT = 5400
 export DRT_SEED = 1
 
-# routed ECO: timing on wires extracted with the kit's largest rules, as sign-off's slow corner
-# A margin on slew here added 140 buffers at the south mouth of the side channel between
-# macros 2 and 3, and left 45 router violations there; the margin goes before global routing.
+# routed ECO: timing on wires extracted with the kit's largest rules, as sign-off's slow corner,
+# with no hold margin and no slew margin: either one put 70 to 140 cells into the south mouth of
+# the side channel between macros 2 and 3, where the router then left faults
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0
 
 # fill: plain fillers, since decap cells put in after routing can break spacing to wires
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

@@ -15,7 +15,7 @@ slack_line eco "routed"
 global_route -start_incremental
 repair_design_all
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -22,7 +22,7 @@ repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 
 # repair on the routes' parasitics, rerouting what changed
 global_route -start_incremental
-repair_design_all -slew_margin $::env(SLEW_MARGIN)
+repair_design_all
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -50,10 +50,16 @@ Results
      - 80, then 45 after three calls
    * - 17
      - the slew margin moved to the repair before global routing
-     - see ``05_final.rst``
-     -
-     -
-     -
+     - +0.896, +0.070 (ECO's own)
+     - not run
+     - not run
+     - 24 after three calls
+   * - 17b
+     - the same, with the ECO back on the nominal rules
+     - sign-off: slack passed
+     - 197 pins, 3.05 ns
+     - 199 ps, 1,012 pins
+     - 0
 
 Notes
 -----
@@ -78,3 +84,9 @@ overflowed the south mouth of the side channel between macros 2 and 3
 In run 16 the ECO's slew margin added 140 buffers in the same corner, and
 detailed routing left 45 shorts and spacing faults there, which sign-off's
 routing, lvs and drc checks all found (m3.2 six times, 17 shorts in lvs).
+
+In run 17 the ECO at the largest rules added 71 buffers and 54 hold buffers
+in the same corner and left 24 faults. In run 17b the routing closed, but the
+margin before global routing had crowded the corner so that the net into
+``g_bank[3].u_bank.u_ram.u_macro/din0[12]`` went round it, 3.05 ns of slew at
+ss. Both margins were dropped; ``05_final.rst`` takes it from there.

@@ -11,9 +11,9 @@ sky130hd as one flat block of about 33,000 cells and eight macros.
 
 ## Targets and results
 
-The figures come from the last whole sign-off run (run 16 of
-[runs/README.rst](runs/README.rst), a clean rebuild of the flow that commit
-081b173 holds, before that commit's last ECO edits) and from the testbench
+The layout figures come from run 16 of [runs/README.rst](runs/README.rst),
+a whole sign-off of a clean rebuild of the flow of commit 081b173 before its
+last ECO edits, and from the testbench
 runs of `signoff run --only design,bench` on commit 010cd92. Figures that
 touch the SRAM macros rest on their typical-only view and are estimates.
 
@@ -38,20 +38,17 @@ touch the SRAM macros rest on their typical-only view and are estimates.
 ## Status
 
 The design is **not signed off**. The last whole run of `signoff run
-signoff/kasos_tpg.toml` ended in SIGNOFF FAIL with 22 checks passed: design,
-bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-placement, macros, grid, power, ir, corners, parasitics, slack, sdc,
-constrained, exceptions and goals. The misses stand in
-[signoff/pending](signoff/pending) with their figures:
-
-- routing, lvs and drc: 45 router markers, 17 shorts and 6 m3.2 markers, all
-  in one corner at the south mouth of the side channel between macros 2 and
-  3, where the slew repair crowds buffers;
-- antenna: 21 nets after the ECO stage, which does not yet repeat the antenna
-  repair;
-- clocks: clock-pin slew of 176 ps at tt against 150 ps under the gated
-  clocks of the table registers;
-- electrical: 37 pins over the 0.75 ns slew limit at ss.
+signoff/kasos_tpg.toml` (run 19, `make signoff` from a clean checkout of the
+committed flow) passed design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, placement, macros, grid, antenna, routing,
+lvs, power, ir, corners, parasitics, slack, sdc, constrained and exceptions.
+It failed electrical (197 pins over the 0.75 ns slew limit at ss, worst the
+write data of one macro) and clocks (clock-pin slew of 199 ps at tt against
+150 ps under the gated clocks of the table registers), and its drc check had
+not finished when this README was written. The misses stand in
+[signoff/pending](signoff/pending). The timing and size figures above are
+from run 16, the last run whose whole report was read; run 19 held setup and
+hold at every corner and mode as well.
 
 Closed: the specification, interface and design review; the reference model
 and the generated cases; the full-size RTL; the testbench with ten runs,
@@ -61,8 +58,8 @@ floorplan and scan check; scan stitching with the scan shift simulation; the
 four-state simulation; the flow to GDS. The outline is fixed in
 `flow/config.mk`. RTL freeze is not declared yet.
 
-Open: the routing corner above, the antenna repair in the ECO stage, the
-clock slew under the table clock gates, the kit-update ECO and its sign-off,
+Open: the slew misses and the clock slew under the table clock gates, drc
+of run 19, the kit-update ECO and its sign-off,
 and the hand-off views. Two surviving mutants are equivalent and have no
 test that can catch them: a pair of count zero whose key bit differs in the
 vote bank's tracker clear, and a fit engine step that is never zero while a
