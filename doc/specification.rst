@@ -429,10 +429,10 @@ about 200 um high, holds the eight vote loops beside their macros and the
 broadcast bus from west to east. The write edges face the north and south
 strips, and the side channels between the columns (60 um or more) carry each
 macro's side pins and write path. The hit input sits in a field west of the
-macros, and the fit engines, selector and stub output in a field east of them,
-beside the stub pins. The queue, drift unit, tables and frame buffer are left
-to the placer, which puts them between the hit input and the channel, because
-holding them to the fields doubled the global route's wire length. Each fit
+macros, and the fit engines, frame buffer, selector and stub output in a
+field east of them, beside the stub pins. The queue, drift unit and tables are
+left to the placer, because holding them to the west field doubled the global
+route's wire length. Each fit
 engine takes only the eight offsets of its candidate's row from the tables,
 selected beside them, so that 128 wires rather than the whole table cross the
 die to each engine. The register port sits near the middle of the south

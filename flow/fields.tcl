@@ -3,7 +3,6 @@
 source $::env(FLOW_DIR)/open.tcl
 
 set block [ord::get_db_block]
-set core [$block getCoreArea]
 set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 
 # the macros, and the edges of the central channel

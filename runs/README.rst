@@ -195,20 +195,30 @@ and macros.
      - 116%, 3.0%
      - 0 router
      - 48%
+   * - 18
+     - 05_final
+     - whole sign-off
+     - +1.235
+     - 0
+     - +0.065
+     - 116%, 3.0%, 2,695
+     - 0
+     - 47.6%
    * - 19
      - 05_final
-     - whole sign-off, drc still running when this table was committed
-     - slack check passed
+     - whole sign-off
+     - +1.238
      - 0
-     - slack check passed
+     - +0.034
      - 116%, 3.0%, 2,695
-     - router 0; drc not finished
-     - not read
+     - 0
+     - 47.6%
 
 Runs 1 to 11 are the field studies of ``01_fields.rst`` and
 ``02_tracks.rst``; run 8 also stands for a variant with the fit engines in
-the south strip (1,728%, 10.5%). Run 19 is ``make signoff`` from a clean
-checkout of the committed flow.
+the south strip (1,728%, 10.5%). Runs 18 and 19 are ``make signoff`` from a
+clean checkout; run 19 is the committed flow, and ``signoff.csv`` holds its
+figures.
 
 Pictures
 --------

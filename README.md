@@ -11,18 +11,17 @@ sky130hd as one flat block of about 33,000 cells and eight macros.
 
 ## Targets and results
 
-The layout figures come from run 16 of [runs/README.rst](runs/README.rst),
-a whole sign-off of a clean rebuild of the flow of commit 081b173 before its
-last ECO edits, and from the testbench
-runs of `signoff run --only design,bench` on commit 010cd92. Figures that
-touch the SRAM macros rest on their typical-only view and are estimates.
+The layout figures come from run 19 of [runs/README.rst](runs/README.rst),
+`make signoff` from a clean checkout of the flow as committed here (commit
+that follows d30d239), and the testbench figures from the same run. Figures
+that touch the SRAM macros rest on their typical-only view and are estimates.
 
 | Target | Required | Measured |
 |---|---|---|
-| Main clock at ss, 1.60 V, 100 C | 80.16 MHz (12.475 ns) | setup slack +0.787 ns, every mode |
-| Hold at ff, -40 C, 1.95 V | slack 0 or more | +0.064 ns |
+| Main clock at ss, 1.60 V, 100 C | 80.16 MHz (12.475 ns) | setup slack +1.238 ns, every mode; +0.972 ns with the kit update's wire capacitance |
+| Hold at ff, -40 C, 1.95 V | slack 0 or more | +0.034 ns |
 | Register port clock, scan shift | 20 MHz, asynchronous | met in both modes |
-| Standard cells | about 36,000 | 33,404 synthesized (with 2 fit engines), 45,791 placed with taps, scan, tree and repair |
+| Standard cells | about 36,000 | 33,404 synthesized (with 2 fit engines), 45,650 placed with scan, tree, repair and spares (taps and fill aside) |
 | SRAM macros | eight 256x32 | 8, 1,525,700 um2 |
 | Sustained hits | 8 per frame | 8.00 (`+test=workload`, 300 frames) |
 | Stub latency | at most 352 cycles | 345 (slot 1); 344 + slot |
@@ -30,25 +29,23 @@ touch the SRAM macros rest on their typical-only view and are estimates.
 | Outline | 1.6:1, 44% starting utilization | 2680.88 x 1675.52 um core (1.60:1), 44.0% |
 | Static IR drop, 10 mW per macro | 3% per rail | 1.24% (22.4 mV), typical-model estimate |
 | Power on the workload | none | 139 mW, of which 105 mW is the macros' 10 mW figure, an estimate |
-| Clock skew, insertion at ss | none | 1.69 ns over all sinks (gated table registers), 4.0 ns mean insertion |
-| Update-banned cells | under 6% | 4.08% at synthesis, 3.6% placed |
+| Clock skew, insertion at ss | none | 1.66 ns over all sinks (gated table registers), 4.0 ns mean insertion; port registers within 0.34 ns |
+| Update-banned cells | under 6% | 4.08% at synthesis, 1.95% in the routed design |
 | Coverage | 90% lines and branches | 99.4% and 98.3% |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 |
 
 ## Status
 
 The design is **not signed off**. The last whole run of `signoff run
-signoff/kasos_tpg.toml` (run 19, `make signoff` from a clean checkout of the
-committed flow) passed design, bench, coverage, mutants, gatesim, size,
-equiv, rtl, structure, crossings, placement, macros, grid, antenna, routing,
-lvs, power, ir, corners, parasitics, slack, sdc, constrained and exceptions.
-It failed electrical (197 pins over the 0.75 ns slew limit at ss, worst the
-write data of one macro) and clocks (clock-pin slew of 199 ps at tt against
-150 ps under the gated clocks of the table registers), and its drc check had
-not finished when this README was written. The misses stand in
-[signoff/pending](signoff/pending). The timing and size figures above are
-from run 16, the last run whose whole report was read; run 19 held setup and
-hold at every corner and mode as well.
+signoff/kasos_tpg.toml` (run 19) ended in SIGNOFF OPEN: 26 checks passed,
+among them slack in both modes at every corner, routing, antenna, drc, lvs,
+equiv, rtl, gatesim, crossings, power and ir, and the two that failed stand
+in [signoff/pending](signoff/pending) with their figures:
+
+- electrical: 27 pins over the SDC's 0.75 ns slew limit at ss and one at
+  tt, worst a macro's chip select at 1.23 ns;
+- clocks: clock-pin slew of 177 ps at tt against 150 ps, under the gated
+  clocks of the table registers, whose flip-flops lie up to 700 um apart.
 
 Closed: the specification, interface and design review; the reference model
 and the generated cases; the full-size RTL; the testbench with ten runs,
@@ -58,8 +55,9 @@ floorplan and scan check; scan stitching with the scan shift simulation; the
 four-state simulation; the flow to GDS. The outline is fixed in
 `flow/config.mk`. RTL freeze is not declared yet.
 
-Open: the slew misses and the clock slew under the table clock gates, drc
-of run 19, the kit-update ECO and its sign-off,
+Open: the slew misses and the clock slew under the table clock gates, the
+row select that synthesis merges into the fit engines (a register on the
+selected row is the likely last RTL change before freeze), the kit-update ECO and its sign-off,
 and the hand-off views. Two surviving mutants are equivalent and have no
 test that can catch them: a pair of count zero whose key bit differs in the
 vote bank's tracker clear, and a fit engine step that is never zero while a
