@@ -12,8 +12,8 @@ sky130hd as one flat block of about 33,000 cells and eight macros.
 ## Targets and results
 
 The layout figures come from run 19 of [runs/README.rst](runs/README.rst),
-`make signoff` from a clean checkout of the flow as committed here (commit
-that follows d30d239), and the testbench figures from the same run. Figures
+`make signoff` from a clean checkout of the flow of commit 19e71f2, and the
+testbench figures from the same run. Figures
 that touch the SRAM macros rest on their typical-only view and are estimates.
 
 | Target | Required | Measured |
