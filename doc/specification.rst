@@ -373,7 +373,11 @@ specification.
 The two modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``
 (both high). Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
 ``kasos_clock_gate`` wrapper with the test enable on ``scan_en``. They gate
-each vote bank, each fit engine and each table register group. Chains 0 to 7
+each vote bank, each fit engine, each table and the fit engines' rows of
+offsets. A table's gate opens only while that table is written, and each word
+loads through its flip-flops' enable. The tables' readers are cut by bit, so
+the bits of one word are placed far apart, and a gate per word would give each
+word a gated branch across the whole field. Chains 0 to 7
 hold the ``clk`` flip-flops, balanced within one flop, and chain 8 holds the
 ``reg_clk`` flip-flops.
 
@@ -434,8 +438,8 @@ field east of them, beside the stub pins. The queue, drift unit and tables are
 left to the placer, because holding them to the west field doubled the global
 route's wire length. Each fit
 engine takes only the eight offsets of its candidate's row from the tables,
-selected beside them, so that 128 wires rather than the whole table cross the
-die to each engine. The register port sits near the middle of the south
+selected and registered beside them when the candidate starts, so that 128
+wires from flip-flops rather than the whole table cross the die to each engine. The register port sits near the middle of the south
 edge. The broadcast bus has a pipeline register at the entry to the macro field
 and one midway, and both are counted in the vote latency.
 

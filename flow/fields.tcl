@@ -40,58 +40,13 @@ proc hold_to_field {name box prefixes} {
   return $members
 }
 
-# logic of a unit ahead of a register's data pins, back to other registers or units
-proc data_cone {registers pin unit} {
-  set cone {}
-  set seen [dict create]
-  set nets [lmap register $registers {[$register findITerm $pin] getNet}]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL" || [dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string first $unit [$inst getName]] != 0 || [$inst findITerm CLK] ne "NULL"} continue
-      lappend cone $inst
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} {
-          lappend nets [$input getNet]
-        }
-      }
-    }
-  }
-  return $cone
-}
-
-# Hold the tables, the register port and the vote sequencer to the south
-# strip beside the register pins: wide table buses join them, and left free
-# they crowded the east end of the channel and its side channels.
+# Hold the tables with each fit engine's row of offsets, the register port
+# and the vote sequencer to the south strip beside the register pins: wide
+# table buses join them, and left free they crowded the east end of the
+# channel and its side channels.
 set south [lmap value $::env(SOUTH_FIELD_BOX) {ord::microns_to_dbu $value}]
 set members [hold_to_field south $south $::env(SOUTH_FIELD)]
 puts "fields: $members cells of $::env(SOUTH_FIELD) held to the south field"
-
-# Synthesis moves each fit engine's choice of a row of offsets out of the
-# tables into the engine, so that the whole table runs to both engines. Hold
-# that choice, the logic ahead of the engine's offsets register, beside the
-# tables too, so that only the chosen row crosses to the east field.
-set south_group [$block findGroup south]
-set engines [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^(.*)\.u_fit\.offsets} [$inst getName] -> unit]} {
-    dict lappend engines $unit $inst
-  }
-}
-dict for {unit registers} $engines {
-  set cone [data_cone $registers D $unit]
-  foreach inst $cone {
-    if {[$inst getGroup] ne "NULL"} {
-      [$inst getGroup] removeInst $inst
-    }
-    $south_group addInst $inst
-  }
-  puts "fields: [llength $cone] cells ahead of [llength $registers] offset registers of [string map {\\ {}} $unit] held to the south field"
-}
 
 # Keep logic out of the side channels between the macro columns, which carry
 # the write paths and side pins; filled with logic, their mouths overflowed.

@@ -164,8 +164,6 @@ module kasos_fit_engine
   logic [1:0] slot;
   logic [7:0] frame;
 
-  logic [127:0] offsets;
-
   always_ff @(posedge gclk) begin
     if (cand_start) begin
       hypothesis <= cand_bank;
@@ -173,7 +171,6 @@ module kasos_fit_engine
       bin <= cand_bin;
       slot <= cand_slot;
       frame <= cand_frame;
-      offsets <= row_offsets;
     end
   end
 
@@ -212,7 +209,7 @@ module kasos_fit_engine
   logic               left_match;
   logic               right_match;
 
-  assign hit_offset = offsets[16*hit_layer +: 16];
+  assign hit_offset = row_offsets[16*hit_layer +: 16];
   assign hit_base = 18'({hit_wire, 8'b0}) + 18'(layer_stagger[8*hit_layer +: 8]) + 18'(hit_offset);
   assign left_intercept = hit_base - 18'(hit_dist);
   assign right_intercept = hit_base + 18'(hit_dist);

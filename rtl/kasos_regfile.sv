@@ -22,6 +22,7 @@ module kasos_regfile
     output logic [511:0]           drift_table,
     output logic [63:0]            layer_stagger,
     output logic [1023:0]          row_offset,
+    input  logic                   fit_load,
     input  logic [3*ENGINES-1:0]   fit_row,
     output logic [128*ENGINES-1:0] fit_row_offset,
 
@@ -116,26 +117,30 @@ module kasos_regfile
     end
   end
 
-  // Every table register has a clock gate of its own, which replaces the
-  // hold multiplexer of each flop. The registers take the write data directly.
+  // Each table has one clock gate, open only while that table is written,
+  // and each word loads through its flops' enable. The tables' readers are
+  // cut by bit, so the bits of one word lie far apart, and a gate per word
+  // would give each one a gated branch across the whole field.
   logic        drift_write;
+  logic        drift_clk;
   logic [15:0] drift [DRIFT_WORDS];
 
   assign drift_write = write & at_drift_table;
 
+  kasos_clock_gate u_drift_gate (
+      .clk     (clk),
+      .enable  (drift_write),
+      .scan_en (scan_en),
+      .gclk    (drift_clk)
+  );
+
   for (genvar word = 0; word < DRIFT_WORDS; word++) begin : g_drift
-    logic        word_clk;
     logic [15:0] value;
 
-    kasos_clock_gate u_gate (
-        .clk     (clk),
-        .enable  (drift_write & (access_addr[4:0] == 5'(word))),
-        .scan_en (scan_en),
-        .gclk    (word_clk)
-    );
-
-    always_ff @(posedge word_clk) begin
-      value <= access_wdata;
+    always_ff @(posedge drift_clk) begin
+      if (access_addr[4:0] == 5'(word)) begin
+        value <= access_wdata;
+      end
     end
 
     assign drift[word] = value;
@@ -144,23 +149,25 @@ module kasos_regfile
 
   // layer stagger
   logic       stagger_write;
+  logic       stagger_clk;
   logic [7:0] stagger [LAYERS];
 
   assign stagger_write = write & at_layer_stagger;
 
+  kasos_clock_gate u_stagger_gate (
+      .clk     (clk),
+      .enable  (stagger_write),
+      .scan_en (scan_en),
+      .gclk    (stagger_clk)
+  );
+
   for (genvar layer = 0; layer < LAYERS; layer++) begin : g_stagger
-    logic       layer_clk;
     logic [7:0] value;
 
-    kasos_clock_gate u_gate (
-        .clk     (clk),
-        .enable  (stagger_write & (access_addr[2:0] == 3'(layer))),
-        .scan_en (scan_en),
-        .gclk    (layer_clk)
-    );
-
-    always_ff @(posedge layer_clk) begin
-      value <= access_wdata[7:0];
+    always_ff @(posedge stagger_clk) begin
+      if (access_addr[2:0] == 3'(layer)) begin
+        value <= access_wdata[7:0];
+      end
     end
 
     assign stagger[layer] = value;
@@ -169,34 +176,47 @@ module kasos_regfile
 
   // row offsets
   logic        offset_write;
+  logic        offset_clk;
   logic [15:0] offset [ROWS*LAYERS];
 
   assign offset_write = write & at_row_offset;
 
+  kasos_clock_gate u_offset_gate (
+      .clk     (clk),
+      .enable  (offset_write),
+      .scan_en (scan_en),
+      .gclk    (offset_clk)
+  );
+
   for (genvar entry = 0; entry < ROWS*LAYERS; entry++) begin : g_offset
-    logic        entry_clk;
     logic [15:0] value;
 
-    kasos_clock_gate u_gate (
-        .clk     (clk),
-        .enable  (offset_write & (access_addr[5:0] == 6'(entry))),
-        .scan_en (scan_en),
-        .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      value <= access_wdata;
+    always_ff @(posedge offset_clk) begin
+      if (access_addr[5:0] == 6'(entry)) begin
+        value <= access_wdata;
+      end
     end
 
     assign offset[entry] = value;
     assign row_offset[16*entry +: 16] = value;
   end
 
-  // hand each fit engine the eight offsets of its candidate's row
-  // The mux sits beside the table, so that 128 wires rather than the whole
-  // table cross the die to each engine in the east field.
+  // hold each fit engine's row of offsets from its candidate's start
+  // The select and its register sit beside the table, so that 128 wires
+  // from flops, rather than the whole table, cross the die to each engine.
+  logic fit_clk;
+
+  kasos_clock_gate u_fit_gate (
+      .clk     (clk),
+      .enable  (fit_load),
+      .scan_en (scan_en),
+      .gclk    (fit_clk)
+  );
+
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_fit_row
-    assign fit_row_offset[128*engine +: 128] = row_offset[128*fit_row[3*engine +: 3] +: 128];
+    always_ff @(posedge fit_clk) begin
+      fit_row_offset[128*engine +: 128] <= row_offset[128*fit_row[3*engine +: 3] +: 128];
+    end
   end
 
   // read

@@ -80,6 +80,7 @@ module kasos_tpg #(
   logic [511:0]  drift_table;
   logic [63:0]   layer_stagger;
   logic [1023:0] row_offset;
+  logic          cand_start;
   logic [3*E-1:0] cand_row;
   logic [128*E-1:0] fit_row_offset;
   logic          aligned;
@@ -106,6 +107,7 @@ module kasos_tpg #(
       .drift_table      (drift_table),
       .layer_stagger    (layer_stagger),
       .row_offset       (row_offset),
+      .fit_load         (cand_start),
       .fit_row          (cand_row),
       .fit_row_offset   (fit_row_offset),
       .aligned          (aligned),
@@ -313,7 +315,6 @@ module kasos_tpg #(
   );
 
   // selector
-  logic           cand_start;
   logic [E-1:0]   cand_valid;
   logic [3*E-1:0] cand_bank;
   logic [6*E-1:0] cand_bin;
