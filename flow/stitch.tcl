@@ -73,7 +73,8 @@ foreach inst [$block getInsts] {
   dict set clock_of $inst $clock
 }
 
-# a synchronizer's first stage carries the flip-flop that it feeds with it
+# a synchronizer's first stage carries the flip-flop that it feeds with it,
+# through any buffers and inverter pairs that timing repair put between them
 set second_of [dict create]
 foreach first $first_stages {
   set seconds {}
@@ -86,6 +87,8 @@ foreach first $first_stages {
         lappend seconds $inst
       } elseif {[$iterm isInputSignal] && [regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm X] getNet]
+      } elseif {[$iterm isInputSignal] && [regexp {__(clk)?inv_} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }
