@@ -424,24 +424,30 @@ the macro area, over the core area, and is 44%. The outline is rectangular,
 about 1.6:1 with its long side west to east, and is fixed at RTL freeze from
 the measured area. With the planned 36,000 cells at about 13 um2 each and
 1.526 mm2 of macros, the core is about (0.47 + 1.53) / 0.44 = 4.5 mm2, or about
-2,690 x 1,680 um.
+2,690 x 1,680 um. At RTL freeze synthesis measured 415,929 um2 of standard
+cells, and scan adds 56,743 um2, so the core is fixed at 2,695.60 x 1,683.68 um
+(1.60:1), which the flow's settings hold.
 
-The eight macros form two rows of four across the middle. The lower row is
-placed as drawn (R0) and the upper row mirrored top to bottom (MX), so that
-every read edge faces the central channel between the rows. That channel,
-about 200 um high, holds the eight vote loops beside their macros and the
-broadcast bus from west to east. The write edges face the north and south
-strips, and the side channels between the columns (60 um or more) carry each
-macro's side pins and write path. The hit input sits in a field west of the
-macros, and the fit engines, frame buffer, selector and stub output in a
-field east of them, beside the stub pins. The queue, drift unit and tables are
-left to the placer, because holding them to the west field doubled the global
-route's wire length. Each fit
-engine takes only the eight offsets of its candidate's row from the tables,
-selected and registered beside them when the candidate starts, so that 128
-wires from flip-flops rather than the whole table cross the die to each engine. The register port sits near the middle of the south
-edge. The broadcast bus has a pipeline register at the entry to the macro field
-and one midway, and both are counted in the vote latency.
+The eight macros form two rows of four. The lower row is placed as drawn
+(R0) and the upper row mirrored top to bottom (MX), so that every read edge
+faces the central channel between the rows. That channel, about 245 um high,
+holds the eight vote loops beside their macros and the broadcast bus from west
+to east. The write edges face the north and south strips, and the side
+channels between the columns (60 um or more) carry each macro's side pins and
+write path. The hit input sits in a field west of the macros, and the fit
+engines, frame buffer, selector and stub output in a field east of them,
+beside the stub pins. The tables, the register port and the vote sequencer
+with the drift unit sit in a field in the south strip, beside the register
+pins, so the macro field stands north of the core's middle: the south strip
+is about 440 um high and the north strip, which holds only the upper row's
+write edges, about 200 um. Each fit engine takes only the eight offsets of
+its candidate's row from the tables, selected and registered beside them when
+the candidate starts, so that 128 wires from flip-flops rather than the whole
+table cross the die to each engine. The broadcast bus has a pipeline register
+at the entry to the macro field and one midway, and both are counted in the
+vote latency. The midway register's field starts at the side channel between
+the second and third columns and reaches east, because each macro's read port
+pins end at its east corner, where its vote loop sits.
 
 The macros' address and mask pins carry a 0.04 ns slew limit in their
 typical-only view that no sky130hd cell meets at the slow corner. Each such pin

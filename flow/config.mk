@@ -31,11 +31,18 @@ export CORE_UTILIZATION = 44
 export CORE_ASPECT = 1.6
 export CORE_MARGIN = 10
 # fixed outline {width height} of the core, derived at 44% from the
-# synthesized area with scan (397,400 + 55,100 um2) and the macros (1,525,700 um2)
-export CORE_SIZE = 2680.88 1675.52
+# synthesized area with scan (415,900 + 56,700 um2) and the macros (1,525,700 um2)
+export CORE_SIZE = 2695.60 1683.68
 
 # macro field: two rows of four, read edges on the central channel
-export MACRO_CHANNEL = 200
+# The south strip below the lower row holds the tables, register port and
+# sequencer, and the north strip only the upper row's write edges, so the
+# field stands north of the core's middle. At a strip of 348 um and a
+# channel of 204 um, global routing overflowed in the south field and beside
+# the vote loops; channels of 230 and 250 um cut the first route's overflow
+# from 478 to 168 and 69 tracks (runs 20, 22 and 26).
+export MACRO_CHANNEL = 250
+export MACRO_SOUTH_STRIP = 440
 export MACRO_SIDE_CHANNEL = 60
 export MACRO_WEST_FIELD = 240
 export MACRO_HALO = 4
@@ -57,7 +64,7 @@ export BUS_REGION_WIDTH = 120
 
 # south field for the tables and their readers, {x1 y1 x2 y2} in um below the lower macro row
 export SOUTH_FIELD = u_regfile. u_reg_port. u_vote_sequencer.
-export SOUTH_FIELD_BOX = 1300 11 2380 326
+export SOUTH_FIELD_BOX = 1300 11 2380 418
 
 # sites kept for the drivers of the slew-limited SRAM pins
 export DRIVER_CELL = sky130_fd_sc_hd__buf_8
@@ -88,6 +95,7 @@ export MAX_ROUTING_LAYER = met4
 # global placement
 export PLACE_DENSITY = 0.55
 export PLACE_SEED = 1
+export PAD_UNITS = ^(u_regfile\.|g_bank)
 
 # scan chains: eight on clk, one on reg_clk, stitched in bands of five rows; input port buffers
 export SCAN_CLK_CHAINS = 8
@@ -125,11 +133,16 @@ export SRAM_LIB_NAME = $(SRAM)_TT_1p8V_25C_lib
 
 # clock tree: strong clock buffers only, skew bounded, trunks on met3 and met4
 # Leaves of clkbuf_4 gave 245 ps at the registers at the typical corner, over sign-off's 150.
+# Aimed at 0.20 ns, clusters of 15 to 30 registers gave 195 ps there (run 22); aimed at 0.13 ns
+# in clusters of 12, leaves fed over 880 um inside the tree still gave 167 ps (run 31).
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_8
 export CTS_MAX_SKEW = 0.3
-export CTS_MAX_SLEW = 0.20
+export CTS_MAX_SLEW = 0.13
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUFFER_DISTANCE = 200
 export CTS_TRUNK_LAYERS = met3-met4
 
 # post-tree repair: the kit update's added wire capacitance at the slow corner, and its
@@ -140,7 +153,9 @@ export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.05
 
 # global route: met1 to met4, with room held back on the lower layers for detailed routing
-export GRT_ADJUSTMENT = met1 0.40 met2 0.25 met3 0.05 met4 0.05
+# Detailed routing closed in its first call in every run to GDS, with up to 2,695 tracks of
+# global overflow at 0.40 and 0.25 on met1 and met2, so less is held back there.
+export GRT_ADJUSTMENT = met1 0.30 met2 0.20 met3 0.05 met4 0.05
 export GRT_ITERATIONS = 100
 
 # antennas: diodes and repeaters with a margin under the kit's ratios
@@ -154,11 +169,12 @@ export DRT_TIME_LIMIT = 5400
 export DRT_SEED = 1
 
 # routed ECO: timing on wires extracted with the kit's largest rules, as sign-off's slow corner,
-# with no hold margin and no slew margin: either one put 70 to 140 cells into the south mouth of
-# the side channel between macros 2 and 3, where the router then left faults
+# with no hold margin, since one of 0.05 ns put 54 buffers into a crowded corner (run 17), and
+# a small slew margin, since without one 13 scan enable pins came out 2 ps over (run 29)
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0
+export ECO_SLEW_MARGIN = 5
 
 # fill: plain fillers, since decap cells put in after routing can break spacing to wires
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

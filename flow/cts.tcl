@@ -7,9 +7,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_dont_use $::env(DONT_USE_LAYOUT)
 estimate_parasitics -placement
 
-# build both trees from clock buffers, skew and slew bounded
+# Build both trees from clock buffers, skew and slew bounded. The tree is
+# built on slow-corner estimates, and the slew at the registers on the routed
+# and extracted wires at the typical corner came out about equal to the aim,
+# so the aim lies under sign-off's typical-corner limit. The slew aim holds
+# only at the registers, so the distance between the tree's own cells is
+# bounded too: a net of 880 um inside the tree fed its leaves a 0.26 ns edge.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -max_sink_slew $::env(CTS_MAX_SLEW) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none
 
 # Give every gated clock that drives its registers straight from the gate a
 # buffer of its own, since the tree builder leaves small ones bare and
@@ -35,6 +42,7 @@ puts "cts: $bare gated clocks given a buffer of their own"
 
 # legalize the tree
 source $::env(FLOW_DIR)/padding.tcl
+join_fields
 detailed_placement
 check_placement
 

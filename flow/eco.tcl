@@ -11,11 +11,13 @@ set reports $::env(REPORT_DIR)
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 slack_line eco "routed"
 
-# repair slew, load, setup and hold on the routed wires, then reroute what changed
+# Repair slew, load, setup and hold on the routed wires, then reroute what changed
 global_route -start_incremental
-repair_design_all
+repair_design_all -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_design_all -slew_margin $::env(ECO_SLEW_MARGIN)
+join_fields
 detailed_placement
 check_placement
 global_route -end_incremental

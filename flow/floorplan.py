@@ -135,6 +135,7 @@ def main():
     keepout_depth = float(setting("DRIVER_KEEPOUT_DEPTH"))
     bus_width = float(setting("BUS_REGION_WIDTH"))
     field_density = float(setting("FIELD_DENSITY"))
+    south_strip = float(setting("MACRO_SOUTH_STRIP"))
 
     # measure the cell area with scan, and the macro area
     library = cells.read_liberty(args.lib)
@@ -185,7 +186,7 @@ def main():
     field_w = 4 * width + 3 * side_channel
     if west_field + field_w > core_w:
         sys.exit(f"floorplan: the macro field ({west_field + field_w:.0f} um with the west field) is wider than the core")
-    middle = core_y + core_h / 2
+    middle = core_y + south_strip + height + channel / 2
     low_y, low_error, high_y, high_error = macro_rows(middle, channel, core_y, height, edge_grid, edge_offset)
     print(f"floorplan: macro top edges {low_error:.2f} and {high_error:.2f} um off the {edge_grid} um grid plus {edge_offset}; central channel {high_y - low_y - height:.2f} um")
     slots = []
@@ -227,7 +228,11 @@ def main():
     field_x2 = slots[3][0] + width + halo + keepout_depth + side_channel / 2
     channel_y1 = low_y + height + halo
     channel_y2 = high_y - halo
-    midway = (slots[1][0] + width + slots[2][0]) / 2
+    # The midway registers start at the side channel between the second and
+    # third columns and reach east. Each macro's read port pins end at its
+    # east corner, so a field centred on the side channel crowded the second
+    # column's vote loops.
+    midway = slots[1][0] + width + halo
     def field_rows(x1, x2, units):
         """Rows of a field, centred on the channel, tall enough for its units at the field density."""
         area = sum(unit_area(name, cell) for name, cell in instances if name.startswith(tuple(units.split())))
@@ -240,7 +245,7 @@ def main():
         ("west", field_rows(core_x, field_x1, setting("FIELD_WEST")), setting("FIELD_WEST")),
         ("east", field_rows(field_x2, core_x + core_w, setting("FIELD_EAST")), setting("FIELD_EAST")),
         ("bus_entry", (field_x1, channel_y1, slots[0][0] + bus_width, channel_y2), setting("BUS_ENTRY")),
-        ("bus_midway", (midway - bus_width / 2, channel_y1, midway + bus_width / 2, channel_y2), setting("BUS_MIDWAY")),
+        ("bus_midway", (midway, channel_y1, midway + bus_width, channel_y2), setting("BUS_MIDWAY")),
     ]
     fields = [field for field in fields if field[2].strip()]
     for name, box, units in fields:

@@ -25,9 +25,16 @@ global_route -start_incremental
 repair_design_all
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_design_all
+join_fields
 detailed_placement
 check_placement
 global_route -end_incremental
+
+# Route every net again from the start. The incremental route only moves the
+# nets that changed and their neighbours, and it left three times the first
+# route's overflow around the new buffers (runs 26 to 33).
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_file $reports/congestion_final.rpt -keep_to_tracks -verbose
 puts "groute: [check_antennas -report_file $reports/antenna_groute.rpt] antenna violations left on the global routes"
 
 estimate_parasitics -global_routing

@@ -14,3 +14,40 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set_placement_padding -masters $padded_masters -left $::env(PAD_SITES) -right $::env(PAD_SITES)
+
+# Put each clock buffer of no field that drives only cells of one field into
+# that field, so that legalization keeps it beside its loads. Left out, the
+# tree's buffers were pushed to the field's edge: a leaf of the register
+# port's clock stood 375 um from its registers (run 44). Repair buffers stay
+# free, since joining them too cost 0.7 ns of setup slack (run 45).
+proc join_fields {} {
+  set block [ord::get_db_block]
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+      set groups {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] ne "CLOCK"} {
+          lappend groups NULL
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load getIoType] eq "INPUT"} {
+            lappend groups [[$load getInst] getGroup]
+          }
+        }
+      }
+      set groups [lsort -unique $groups]
+      if {[llength $groups] == 1 && $groups ne "NULL"} {
+        $groups addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "fields: $joined clock buffers joined the field of their loads"
+}

@@ -112,9 +112,19 @@ foreach inst [$block getInsts] {
 global_connect
 puts "place: $drivers drivers placed beside the slew-limited SRAM pins"
 
-# keep ties off their neighbours, then place for timing
+# Keep ties off their neighbours, then place for timing. The placer's own
+# buffering is not kept: it added 8,600 buffers (24% of the cell area), 1,356
+# of them on scan_en, which is timed in neither mode, and they crowded the
+# south-east corner where global routing overflowed (run 26).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# Give the cells of the register file and the vote banks a free site on either
+# side. Their multiplexers, which read whole tables and bank words, are wired
+# densely, and packed at the placer's density they overflowed global routing
+# in the south field and beside the vote loops (runs 31 and 37).
+set padded [lmap inst [$block getInsts] {expr {[regexp $::env(PAD_UNITS) [$inst getName]] ? [$inst getName] : [list]}}]
+set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # buffer and size for slew, load and fanout, scan enable included
 estimate_parasitics -placement

@@ -19,6 +19,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 slack_line repair "hold repair"
 
 # legalize
+join_fields
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -63,43 +63,43 @@ reason = "the flow swaps every flip-flop for a scan flip-flop after the floorpla
 [power]
 sources.VDD = [
   ["met5", 1.00, 145.88],
-  ["met5", 2700.12, 145.88],
+  ["met5", 2714.84, 145.88],
   ["met5", 1.00, 325.88],
-  ["met5", 2700.12, 325.88],
+  ["met5", 2714.84, 325.88],
   ["met5", 1.00, 505.88],
-  ["met5", 2700.12, 505.88],
+  ["met5", 2714.84, 505.88],
   ["met5", 1.00, 685.88],
-  ["met5", 2700.12, 685.88],
+  ["met5", 2714.84, 685.88],
   ["met5", 1.00, 865.88],
-  ["met5", 2700.12, 865.88],
+  ["met5", 2714.84, 865.88],
   ["met5", 1.00, 1045.88],
-  ["met5", 2700.12, 1045.88],
+  ["met5", 2714.84, 1045.88],
   ["met5", 1.00, 1225.88],
-  ["met5", 2700.12, 1225.88],
+  ["met5", 2714.84, 1225.88],
   ["met5", 1.00, 1405.88],
-  ["met5", 2700.12, 1405.88],
+  ["met5", 2714.84, 1405.88],
   ["met5", 1.00, 1585.88],
-  ["met5", 2700.12, 1585.88],
+  ["met5", 2714.84, 1585.88],
 ]
 sources.VSS = [
   ["met5", 1.00, 55.88],
-  ["met5", 2700.12, 55.88],
+  ["met5", 2714.84, 55.88],
   ["met5", 1.00, 235.88],
-  ["met5", 2700.12, 235.88],
+  ["met5", 2714.84, 235.88],
   ["met5", 1.00, 415.88],
-  ["met5", 2700.12, 415.88],
+  ["met5", 2714.84, 415.88],
   ["met5", 1.00, 595.88],
-  ["met5", 2700.12, 595.88],
+  ["met5", 2714.84, 595.88],
   ["met5", 1.00, 775.88],
-  ["met5", 2700.12, 775.88],
+  ["met5", 2714.84, 775.88],
   ["met5", 1.00, 955.88],
-  ["met5", 2700.12, 955.88],
+  ["met5", 2714.84, 955.88],
   ["met5", 1.00, 1135.88],
-  ["met5", 2700.12, 1135.88],
+  ["met5", 2714.84, 1135.88],
   ["met5", 1.00, 1315.88],
-  ["met5", 2700.12, 1315.88],
+  ["met5", 2714.84, 1315.88],
   ["met5", 1.00, 1495.88],
-  ["met5", 2700.12, 1495.88],
+  ["met5", 2714.84, 1495.88],
   ["met5", 1.00, 1675.88],
-  ["met5", 2700.12, 1675.88],
+  ["met5", 2714.84, 1675.88],
 ]
