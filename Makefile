@@ -68,7 +68,8 @@ endef
 
 .PHONY: all kit synth cells floorplan pins grid taps scan place report picture \
 	check-place equiv-place signoff-early versions clean FORCE \
-	fields stitch spares cts repair groute route eco fill final gds pictures signoff signoff-quick equiv-final kit-margin
+	fields stitch spares cts repair groute route eco fill final gds pictures signoff signoff-quick equiv-final kit-margin \
+	kit-update kit-eco kit-eco-gds signoff-kit-eco handoff
 
 all: report
 
@@ -104,7 +105,7 @@ floorplan: $(LAYOUT)/1_floorplan.odb
 
 $(STAMPS)/floorplan.hash: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF) flow/floorplan.py flow/floorplan.tcl flow/cells.py,\
-	$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(CORE_SIZE) $(MACRO_CHANNEL) $(MACRO_SIDE_CHANNEL) $(MACRO_WEST_FIELD) \
+	$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(CORE_SIZE) $(MACRO_CHANNEL) $(MACRO_SOUTH_STRIP) $(MACRO_SIDE_CHANNEL) $(MACRO_WEST_FIELD) \
 	$(MACRO_HALO) $(MACRO_EDGE_GRID) $(MACRO_EDGE_OFFSET) $(DRIVER_KEEPOUT_DEPTH) \
 	$(FIELD_WEST) $(FIELD_EAST) $(FIELD_DENSITY) $(BUS_ENTRY) $(BUS_MIDWAY) $(BUS_REGION_WIDTH))
 
@@ -166,7 +167,7 @@ place: $(PLACED).odb
 
 $(STAMPS)/place.hash: $(LAYOUT)/5_fields.odb FORCE
 	$(call stamp,$(LAYOUT)/5_fields.odb $(SDC_FILES) flow/place.tcl flow/open.tcl,\
-	$(DRIVER_CELL) $(PLACE_DENSITY) $(PLACE_SEED) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS))
+	$(DRIVER_CELL) $(PLACE_DENSITY) $(PLACE_SEED) $(PAD_UNITS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS))
 
 $(PLACED).odb: $(STAMPS)/place.hash
 	$(call layout_stage,flow/place.tcl,$(PLACED),$(LAYOUT)/5_fields)
@@ -218,7 +219,7 @@ cts: $(LAYOUT)/9_cts.odb
 
 $(STAMPS)/cts.hash: $(LAYOUT)/8_spares.odb FORCE
 	$(call stamp,$(LAYOUT)/8_spares.odb $(SDC_FILES) flow/cts.tcl flow/padding.tcl flow/open.tcl,\
-	$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_TRUNK_LAYERS) $(DONT_USE_LAYOUT))
+	$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_TRUNK_LAYERS) $(DONT_USE_LAYOUT))
 
 $(LAYOUT)/9_cts.odb: $(STAMPS)/cts.hash
 	$(call route_stage,flow/cts.tcl,$(LAYOUT)/9_cts,$(LAYOUT)/8_spares)
@@ -258,7 +259,7 @@ eco: $(LAYOUT)/13_eco.odb
 
 $(STAMPS)/eco.hash: $(LAYOUT)/12_route.odb FORCE
 	$(call stamp,$(LAYOUT)/12_route.odb $(SDC_FILES) flow/eco.tcl flow/scenes.tcl flow/padding.tcl,\
-	$(RCX_RULES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(RC_SCALE_SLOW) $(DIODE_CELL) $(ANTENNA_MARGIN) $(DRT_ITERATIONS) $(DRT_TIME_LIMIT) \
+	$(RCX_RULES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(RC_SCALE_SLOW) $(DIODE_CELL) $(ANTENNA_MARGIN) $(DRT_ITERATIONS) $(DRT_TIME_LIMIT) \
 	$(DRT_SEED) $(DRT_RETRIES) $(TEST_PORTS) $(DONT_USE_LAYOUT))
 
 $(LAYOUT)/13_eco.odb: $(STAMPS)/eco.hash
@@ -295,6 +296,88 @@ $(FINAL).gds: $(FINAL).def flow/gds.py
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(abspath $(SRAM_LEF))" -rd gds="$(SC_GDS) $(SRAM_GDS)" 2>&1 | tee $(LOGS)/gds.log
 	@test -s $@
 
+# kit update: the late release's Liberty without its banned cells and its
+# extraction rules with the raised wire capacitance, made from the installed kit
+KIT_UPDATE = $(BUILD)/kit_update
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+KIT_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+KIT_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+KIT_RC = max nom min
+KIT_UPDATE_INPUTS = $(foreach corner,$(KIT_CORNERS),$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib) \
+	$(foreach rc,$(KIT_RC),$(KIT_RULES_DIR)/rules.openrcx.sky130A.$(rc).calibre)
+kit-update: $(KIT_UPDATE)/banned.txt
+
+$(STAMPS)/kit_update.hash: FORCE
+	$(call stamp,$(KIT_UPDATE_INPUTS) eco/kit_update.py flow/cells.py,)
+
+$(KIT_UPDATE)/banned.txt: $(STAMPS)/kit_update.hash
+	python3 eco/kit_update.py $(foreach corner,$(KIT_CORNERS),--lib $(KIT_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib) \
+	  $(foreach rc,$(KIT_RC),--rules $(KIT_RULES_DIR)/rules.openrcx.sky130A.$(rc).calibre) --out $(KIT_UPDATE)
+
+# kit-update ECO on the frozen routed database: banned cells replaced, timing
+# repaired on the updated wires, changed nets routed again
+KIT_ECO = $(BUILD)/kit_eco
+kit-eco: $(KIT_ECO)/final.def
+
+$(STAMPS)/kit_eco.hash: $(FINAL).def $(KIT_UPDATE)/banned.txt FORCE
+	$(call stamp,$(FINAL).odb $(KIT_UPDATE)/banned.txt $(SDC_FILES) eco/kit_update.tcl flow/scenes.tcl flow/padding.tcl,\
+	$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(RC_SCALE_SLOW) $(DIODE_CELL) $(ANTENNA_MARGIN) $(DRT_ITERATIONS) $(DRT_TIME_LIMIT) \
+	$(DRT_SEED) $(DRT_RETRIES) $(TEST_PORTS) $(DONT_USE_LAYOUT) $(FILL_CELLS))
+
+$(KIT_ECO)/final.def: $(STAMPS)/kit_eco.hash
+	@mkdir -p $(KIT_ECO) $(LOGS)
+	@echo "layout: kit-update ECO from final"
+	@rm -f $(KIT_ECO)/final.odb $(KIT_ECO)/final.def $(KIT_ECO)/final.v
+	THREADS=$(ROUTE_THREADS) STAGE_IN=$(FINAL) ECO_OUT=$(KIT_ECO)/final KIT_UPDATE_BANNED=$(KIT_UPDATE)/banned.txt \
+	  KIT_UPDATE_RCX=$(KIT_UPDATE)/rules.openrcx.sky130A.max.calibre \
+	  LIB_SLOW=$(KIT_UPDATE)/sky130_fd_sc_hd__ss_100C_1v60.lib LIB_FAST=$(KIT_UPDATE)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	  $(LAYOUT_RUN_WIDE) eco/kit_update.tcl 2>&1 | tee $(LOGS)/kit_eco.log | grep -E "^(kit_eco|route): " || true
+	@grep -E "$(LAYOUT_ERRORS)" $(LOGS)/kit_eco.log && exit 1 || true
+	@test -s $(KIT_ECO)/final.odb && test -s $(KIT_ECO)/final.v
+
+kit-eco-gds: $(KIT_ECO)/final.gds
+
+$(KIT_ECO)/final.gds: $(KIT_ECO)/final.def flow/gds.py
+	@rm -f $@
+	$(GDS_RUN) -rd design=$(KIT_ECO)/final.def -rd out=$@ -rd lyt=$(LYT) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(abspath $(SRAM_LEF))" -rd gds="$(SC_GDS) $(SRAM_GDS)" 2>&1 | tee $(LOGS)/kit_eco_gds.log
+	@test -s $@
+
+# record of the ECO's cell changes, which fails on a banned cell or on more
+# than a tenth of the instances changed
+$(KIT_ECO)/cell_changes.txt: $(KIT_ECO)/final.def $(FINAL).def eco/cell_changes.py
+	python3 eco/cell_changes.py --frozen $(FINAL).v --eco $(KIT_ECO)/final.v --banned $(KIT_UPDATE)/banned.txt --out $@
+
+# hand-off views of a layout, one corner a session: folder, database, Liberty folder, rules folder
+define handoff_views
+@mkdir -p $(1) $(LOGS)
+@for corner in $(KIT_CORNERS); do \
+  case $$corner in ss_*) rc=max; views=1;; tt_*) rc=nom; views=0;; *) rc=min; views=0;; esac; \
+  log=$(LOGS)/handoff_$(notdir $(1))_$$corner.log; \
+  echo "handoff: $(notdir $(1)) at $$corner"; \
+  THREADS=4 HANDOFF_ODB=$(2) HANDOFF_LIB=$(3)/sky130_fd_sc_hd__$$corner.lib HANDOFF_RCX=$(4)/rules.openrcx.sky130A.$$rc.calibre \
+    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(1) HANDOFF_VIEWS=$$views $(LAYOUT_RUN) flow/handoff.tcl > $$log 2>&1 || exit 1; \
+  if grep -E "$(LAYOUT_ERRORS)" $$log; then exit 1; fi; \
+  grep "^handoff:" $$log; \
+done
+endef
+
+# hand-off: frozen and ECO databases, GDS, abstract, timing models and SPEF of
+# each corner, netlists, constraints, and the record of the ECO's cell changes
+HANDOFF = $(BUILD)/handoff
+handoff: $(HANDOFF)/frozen/$(DESIGN).gds $(HANDOFF)/kit_eco/$(DESIGN).gds
+
+$(HANDOFF)/frozen/$(DESIGN).gds: $(FINAL).gds flow/handoff.tcl $(SDC_FILES)
+	$(call handoff_views,$(HANDOFF)/frozen,$(FINAL).odb,$(KIT_LIB_DIR),$(KIT_RULES_DIR))
+	cp $(FINAL).odb $(HANDOFF)/frozen/$(DESIGN).odb
+	cp $(FINAL).gds $@
+
+$(HANDOFF)/kit_eco/$(DESIGN).gds: $(KIT_ECO)/final.gds $(KIT_ECO)/cell_changes.txt flow/handoff.tcl $(SDC_FILES)
+	$(call handoff_views,$(HANDOFF)/kit_eco,$(KIT_ECO)/final.odb,$(KIT_UPDATE),$(KIT_UPDATE))
+	cp $(KIT_ECO)/final.odb $(HANDOFF)/kit_eco/$(DESIGN).odb
+	cp $(KIT_ECO)/cell_changes.txt $(HANDOFF)/kit_eco/cell_changes.txt
+	cp $(KIT_ECO)/final.gds $@
+
 # pictures of the placed and the routed design for the run record
 pictures: runs/kasos_tpg_placed.png runs/kasos_tpg_routed.png
 
@@ -310,10 +393,15 @@ runs/kasos_tpg_routed.png: $(FINAL).def flow/snapshot.tcl
 equiv-final: $(FINAL).def
 	$(EQUIV_RUN) $(FINAL).v $(BUILD)/equiv_final
 
-# the whole sign-off on the final layout, its figures recorded in runs/signoff.csv,
-# and its timing and electrical checks alone
-signoff: $(FINAL).gds
-	signoff run signoff/$(DESIGN).toml --record -j 8
+# the whole sign-off of the frozen layout and of its kit-update ECO, their figures
+# recorded in runs/signoff.csv, then the own checks; and the timing and electrical
+# checks alone
+signoff: $(FINAL).gds $(KIT_ECO)/final.gds $(KIT_ECO)/cell_changes.txt
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --record -j 8 || status=1; \
+	signoff run signoff/$(DESIGN)_kit_eco.toml --record -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 signoff-quick: $(FINAL).def
 	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff_quick -j 8

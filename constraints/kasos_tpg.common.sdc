@@ -17,7 +17,11 @@ set_case_analysis $scan_mode [get_ports scan_en]
 set_case_analysis $scan_mode [get_ports test_mode]
 
 # drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# A timing model of the block is written without the drivers, since it would
+# count them into every arc and the top level adds its own.
+if {![info exists timing_model] || !$timing_model} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # on-chip variation

@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-OWN_CHECKS = scan-sim fourstate clock-report
+OWN_CHECKS = scan-sim scan-sim-eco fourstate clock-report
 OWN_RESULTS = $(BUILD)/own_checks
 SCAN_CHAINS ?= $(LAYOUT)/scan_chains.txt
 SRAM_MODEL = tests/models/$(SRAM).v
@@ -26,6 +26,10 @@ export CLOCK_RUN CLOCK_TIMEOUT CELL_LIB_DIR LAYOUT_ERRORS
 # scan shift through every chain, then out of shift and one register read
 scan-sim: stitch
 	bash tests/scan/scan_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(OWN_RESULTS)/scan
+
+# the same through the kit-update ECO's netlist, whose chains are the frozen layout's
+scan-sim-eco: kit-eco
+	bash tests/scan/scan_sim.sh $(BUILD)/kit_eco/final.v $(SCAN_CHAINS) $(OWN_RESULTS)/scan_eco
 
 # outputs known from reset on, in the RTL and the synthesized netlist
 fourstate: synth

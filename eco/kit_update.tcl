@@ -1,0 +1,130 @@
+# Kasos-TPG kit-update ECO
+
+source $::env(FLOW_DIR)/scenes.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(REPORT_DIR)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
+set_dont_use $::env(DONT_USE_LAYOUT)
+source $::env(FLOW_DIR)/padding.tcl
+
+# read the banned cells of the update
+set file [open $::env(KIT_UPDATE_BANNED)]
+set banned [split [string trim [read $file]] \n]
+close $file
+
+# record the macros' places, to check that none moves
+set macro_places {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_places [$inst getName] [$inst getLocation] [$inst getOrient]
+  }
+}
+
+# time the frozen wires on the update's extraction rules
+remove_fillers
+extract_parasitics -ext_model_file $::env(KIT_UPDATE_RCX) -for_timing
+slack_line kit_eco "frozen layout, updated kit"
+
+# hold every cell where it stands, so that only changed cells move
+set frozen_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set frozen_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# The update bans x1 AOI and OAI cells of four or more inputs, which have an
+# x2 twin with the same pins. The flow keeps free sites beside each of them.
+global_route -start_incremental
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {$name ni $banned} continue
+  if {![regexp {^(.*_)[01]$} $name -> stem]} {
+    error "kit_eco: no replacement for banned cell $name of [$inst getName]"
+  }
+  set twin [$db findMaster ${stem}2]
+  if {$twin eq "NULL" || [lsearch -exact $banned ${stem}2] >= 0} {
+    error "kit_eco: no replacement for banned cell $name of [$inst getName]"
+  }
+  $inst swapMaster $twin
+  $inst setPlacementStatus PLACED
+  incr swapped
+}
+puts "kit_eco: $swapped banned cells replaced by their x2 twins"
+
+# repair slew, load, setup and hold on the updated wires
+estimate_parasitics -global_routing
+repair_design_all -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_design_all -slew_margin $::env(ECO_SLEW_MARGIN)
+join_fields
+detailed_placement
+check_placement
+
+# unroute each net on a new, resized or moved cell, for the router to route again
+set unrouted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $frozen_cells $name] &&
+      [dict get $frozen_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+}
+puts "kit_eco: $unrouted nets unrouted around new, resized and moved cells"
+global_route -end_incremental
+
+# free the held cells again
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# check that no macro moved
+foreach {name location orient} $macro_places {
+  set inst [$block findInst $name]
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    error "kit_eco: macro $name moved"
+  }
+}
+
+# route what changed, repair antennas, and fill
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+set violations [route_detail $reports/kit_eco_drc.rpt]
+puts "kit_eco: $violations router violations left"
+puts "kit_eco: [check_antennas -report_file $reports/antenna_kit_eco.rpt] antenna violations left"
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# count the banned cells left, which must be none
+set left 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $banned} {
+    incr left
+  }
+}
+puts "kit_eco: $left banned cells left"
+if {$left} {
+  error "kit_eco: $left banned cells left in the layout"
+}
+
+extract_parasitics -ext_model_file $::env(KIT_UPDATE_RCX) -for_timing
+slack_line kit_eco "after the ECO"
+report_design_area
+
+write_db $::env(ECO_OUT).odb
+write_def $::env(ECO_OUT).def
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(ECO_OUT).v
