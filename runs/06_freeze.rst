@@ -1,0 +1,88 @@
+RTL freeze and closure
+======================
+
+Runs 20 to 45 follow the last RTL change and close the two misses of run 19.
+All start from the frozen RTL, and all but run 20 from the fixed outline.
+
+RTL freeze
+----------
+
+Synthesis merged the row select of the fit engines, which the RTL put beside
+the tables, into the engines (``01_fields.rst``), and the clock pin slew of
+run 19 came from the table registers' gated clocks, one gate for each 16-bit
+word, whose bits the bit-cut multiplexers spread up to 700 um apart. The last
+RTL change (commit 99bf702) registers each engine's row of offsets in the
+register file when its candidate starts, and gives each table one clock gate
+with word enables in the flip-flops. The testbench's 14 runs, coverage and
+the mutants gave the same results as before. Synthesis then measured
+415,929 um2 of cells, and scan adds 56,743 um2, which fixes the core at
+2695.60 x 1683.68 um for 44.0%.
+
+Global routing
+--------------
+
+The outline of run 19 with the new netlist overflowed global routing by 478
+tracks, in the south field and in the central channel east of the second
+column. Three causes were found and fixed, each read off the congestion
+report and the cells under it.
+
+- The central channel was too low for the bus and the vote loops. Channels of
+  230 and 250 um, with the field raised to give the south strip 440 um, cut
+  the first route's overflow to 168 and 69 tracks (runs 21, 22, 26).
+- The midway bus registers' field was centred on the side channel between
+  the second and third columns, on top of the second column's vote loops at
+  its read corner. It now starts at that side channel (run 22).
+- Timing-driven placement kept 8,582 buffers of its own (24% of the cell
+  area), 1,356 of them on ``scan_en``, which neither mode times, crowding the
+  south-east corner. The placer now keeps none (run 31).
+
+Repairs on the global routes then left about three times the first route's
+overflow, since the incremental update reroutes only nets near the new
+buffers. The stage now routes every net again after its repairs (run 36).
+Detailed routing had closed in its first call with up to 2,695 tracks of
+global overflow, so the adjustment on met1 and met2 went from 0.40 and 0.25
+to 0.30 and 0.20 (run 35). The densest multiplexers, those of the register
+file and the vote banks, get a free site on either side (runs 37 and 40).
+
+Studies that did not help are kept in the table: a channel of 200 um with
+the moved midway field (2,199 tracks), routability-driven placement (2,039),
+a lower placement density (318 and 302), padding the banks and selector alone
+(1,346), the fit engines in a field of their own in the south-east (global
+route stopped at 1,688%), a narrower west field (614) and padding the
+sequencer too (50 and 72).
+
+Clock slew
+----------
+
+With one gate for each table, the tree builder built real trees under the
+gates, and the slew at the typical corner was then general, not only under
+the tables::
+
+  fail slew/func/tt_025C_1v80: 194.8 ps (at most 150), u_regfile.g_offset[56].value[4]$_DFFE_PP_/CLK;
+  1697 of 9102 pins over
+
+An aim of 0.13 ns in clusters of 12 registers within 60 um brought it to
+165.7 ps on 32 pins (run 29). The leaves that still failed had a 0.26 ns edge
+at their input, fed over an 880 um net inside the tree, so the distance
+between the tree's cells is now bounded to 200 um, and the check passed (runs
+33 and 35). The cost is a longer insertion delay, about 7.5 ns at ss against
+4 ns in run 19, which the port budgets, counted from the mean arrival, do not
+see. A bound of 400 um gave 5 ns but failed the slew again (173 ps on 61 pins)
+and the port skew at the hit input (0.516 ns against 0.5, run 34).
+
+Run 44 found a leaf of ``reg_clk`` 375 um from its three registers, pushed to
+the edge of the south field by legalization, since new cells belong to no
+field (157 ps on 9 pins). Clock buffers that drive only cells of one field now
+join it before each legalization. Joining repair buffers too cost 0.7 ns of
+setup (run 45) and was dropped.
+
+Data slew
+---------
+
+The slew misses of run 19 were on nets that detoured round the crowded mouth
+of the side channel between the third and fourth columns (1,604 um of wire
+for a 430 um net into ``csb0``). With the congestion gone, they went too. A
+hold buffer on a scan input, added after the last slew repair, then drove
+1.48 ns (run 22), so slew is repaired once more after hold, and the routed
+repair keeps a 5% slew margin, without which 13 ``scan_en`` pins came out
+2 ps over (run 29).
