@@ -348,17 +348,21 @@ $(KIT_ECO)/final.gds: $(KIT_ECO)/final.def flow/gds.py
 $(KIT_ECO)/cell_changes.txt: $(KIT_ECO)/final.def $(FINAL).def eco/cell_changes.py
 	python3 eco/cell_changes.py --frozen $(FINAL).v --eco $(KIT_ECO)/final.v --banned $(KIT_UPDATE)/banned.txt --out $@
 
-# hand-off views of a layout, one corner a session: folder, database, Liberty folder, rules folder
+# hand-off views of a layout, one corner a session, on the parasitics of its
+# sign-off run: folder, database, Liberty folder, sign-off folder
 define handoff_views
 @mkdir -p $(1) $(LOGS)
 @for corner in $(KIT_CORNERS); do \
-  case $$corner in ss_*) rc=max; views=1;; tt_*) rc=nom; views=0;; *) rc=min; views=0;; esac; \
+  spef=$(4)/parasitics/$$corner.spef; \
+  test -s $$spef || { echo "handoff: no $$spef; run make signoff first"; exit 1; }; \
+  case $$corner in ss_*) views=1;; *) views=0;; esac; \
   log=$(LOGS)/handoff_$(notdir $(1))_$$corner.log; \
   echo "handoff: $(notdir $(1)) at $$corner"; \
-  THREADS=4 HANDOFF_ODB=$(2) HANDOFF_LIB=$(3)/sky130_fd_sc_hd__$$corner.lib HANDOFF_RCX=$(4)/rules.openrcx.sky130A.$$rc.calibre \
+  THREADS=4 HANDOFF_ODB=$(2) HANDOFF_LIB=$(3)/sky130_fd_sc_hd__$$corner.lib HANDOFF_SPEF=$$spef \
     HANDOFF_CORNER=$$corner HANDOFF_DIR=$(1) HANDOFF_VIEWS=$$views $(LAYOUT_RUN) flow/handoff.tcl > $$log 2>&1 || exit 1; \
   if grep -E "$(LAYOUT_ERRORS)" $$log; then exit 1; fi; \
   grep "^handoff:" $$log; \
+  cp $$spef $(1)/$(DESIGN)_$$corner.spef; \
 done
 endef
 
@@ -368,12 +372,12 @@ HANDOFF = $(BUILD)/handoff
 handoff: $(HANDOFF)/frozen/$(DESIGN).gds $(HANDOFF)/kit_eco/$(DESIGN).gds
 
 $(HANDOFF)/frozen/$(DESIGN).gds: $(FINAL).gds flow/handoff.tcl $(SDC_FILES)
-	$(call handoff_views,$(HANDOFF)/frozen,$(FINAL).odb,$(KIT_LIB_DIR),$(KIT_RULES_DIR))
+	$(call handoff_views,$(HANDOFF)/frozen,$(FINAL).odb,$(KIT_LIB_DIR),build/signoff/$(DESIGN))
 	cp $(FINAL).odb $(HANDOFF)/frozen/$(DESIGN).odb
 	cp $(FINAL).gds $@
 
 $(HANDOFF)/kit_eco/$(DESIGN).gds: $(KIT_ECO)/final.gds $(KIT_ECO)/cell_changes.txt flow/handoff.tcl $(SDC_FILES)
-	$(call handoff_views,$(HANDOFF)/kit_eco,$(KIT_ECO)/final.odb,$(KIT_UPDATE),$(KIT_UPDATE))
+	$(call handoff_views,$(HANDOFF)/kit_eco,$(KIT_ECO)/final.odb,$(KIT_UPDATE),build/signoff/$(DESIGN)-kit_eco)
 	cp $(KIT_ECO)/final.odb $(HANDOFF)/kit_eco/$(DESIGN).odb
 	cp $(KIT_ECO)/cell_changes.txt $(HANDOFF)/kit_eco/cell_changes.txt
 	cp $(KIT_ECO)/final.gds $@

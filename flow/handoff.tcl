@@ -13,10 +13,9 @@ set timing_model 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
-# extract the routed wires with the corner's rules
-extract_parasitics -ext_model_file $::env(HANDOFF_RCX)
-write_spef $out/$::env(DESIGN)_$corner.spef
-puts "handoff: $corner setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+# read sign-off's extraction of the corner, so that the views agree with its figures
+read_spef $::env(HANDOFF_SPEF)
+puts "handoff: $corner, inputs undriven, setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
 
 # timing model, one corner a session, so that no corner's delays leak into another's
 write_timing_model -library_name $::env(DESIGN)_$corner $out/$::env(DESIGN)_$corner.lib
