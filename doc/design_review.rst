@@ -171,3 +171,15 @@ covers it. Runs named ``+test=...`` are runs of the top-level testbench.
      - ``ENABLE`` acts at frame boundaries, and ``STATUS.BUSY`` shows frames in
        flight; the procedure waits for ``BUSY`` low before writing a table.
      - ``+test=errors`` and ``+test=regport``
+   * - DR-20
+     - With one clock gate per 16-bit table word, the bits of each word lay
+       up to 700 um apart, since the tables' readers are cut by bit, and the
+       clock pin slew under those gates was 177 ps at the typical corner
+       against 150 ps. Synthesis also merged the fit engines' row select
+       into the engines, so the whole offset table crossed the die.
+     - moderate
+     - Each table has one clock gate and loads its words through the
+       flip-flops' enables, and each engine's row of offsets is registered
+       beside the tables when its candidate starts. The change keeps every
+       cycle of the schedule.
+     - the 14 testbench runs; runs 19 and 46 of the layout record

@@ -50,14 +50,41 @@ Clocks and resets
 The block synchronizes the release of both resets itself. When you leave scan
 shift, hold both resets low while ``test_mode`` falls.
 
-Timing model
-------------
+Hand-off views
+--------------
 
-The hand-off Liberty views time the ports against the clock pins with the
-block's own clock tree included. Port budgets inside the block count from the
-mean clock arrival at its registers, as the interface specification (doc/interface.rst)
-states. SRAM-based figures in the timing model come from the macro's typical
-view with a 10% derate at the other corners, so they are estimates.
+``make handoff`` writes the views of the frozen layout and of its kit-update
+ECO into ``build/kasos_tpg/handoff/frozen/`` and ``handoff/kit_eco/``. Use the
+ECO's views, since they hold the updated kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - database and layout
+     - ``kasos_tpg.odb``, ``kasos_tpg.gds``
+   * - abstract
+     - ``kasos_tpg.lef``
+   * - timing model of each corner
+     - ``kasos_tpg_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
+   * - parasitics of each corner
+     - ``kasos_tpg_CORNER.spef``
+   * - netlist
+     - ``kasos_tpg.v``, without fillers
+   * - functional constraints
+     - ``kasos_tpg.func.sdc``, with the port budgets of the slow corner
+   * - cell changes of the ECO
+     - ``cell_changes.txt``, in ``kit_eco/`` only
+
+The timing models time the ports against the clock pins with the block's own
+clock tree included, about 7.5 ns of insertion delay at the slow corner. Port
+budgets inside the block count from the mean clock arrival at its registers,
+as the Kasos-TPG interface specification states. The models and the SPEF
+files rest on sign-off's own extraction of each corner, and the models are
+written without input drivers, since the top level adds its own. SRAM-based
+figures come from the macro's typical view with a 10% derate at the other
+corners, so they are estimates.
 
 Scan
 ----

@@ -474,3 +474,11 @@ or outline. Three things are designed in from the first layout: setup slack at
 the slow corner that covers the added capacitance, room beside cells for
 wider replacements, and a count of the banned cells at every synthesis and
 layout, held below 6% of instances.
+
+The ECO replaces each banned cell by its x2 twin, which has the same pins, in
+the free sites kept beside it, and repairs slew, setup and hold on wires
+extracted with the updated rules. Synthesis never uses ``a222oi_1``, the one
+banned cell without a twin, nor the delay cells and ``clkbuf_1``, which no
+layout step adds. The ECO is signed off with the updated Liberty, from which
+the banned cells are removed, and the updated extraction rules, against the
+same limits and with the frozen database as its start.
