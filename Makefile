@@ -321,7 +321,7 @@ kit-eco: $(KIT_ECO)/final.def
 
 $(STAMPS)/kit_eco.hash: $(FINAL).def $(KIT_UPDATE)/banned.txt FORCE
 	$(call stamp,$(FINAL).odb $(KIT_UPDATE)/banned.txt $(SDC_FILES) eco/kit_update.tcl flow/scenes.tcl flow/padding.tcl,\
-	$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(RC_SCALE_SLOW) $(DIODE_CELL) $(ANTENNA_MARGIN) $(DRT_ITERATIONS) $(DRT_TIME_LIMIT) \
+	$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(KIT_ECO_SLEW_MARGIN) $(KIT_ECO_CLOCK_SLEW) $(KIT_ECO_CLOCK_BUFFER) $(RC_SCALE_SLOW) $(DIODE_CELL) $(ANTENNA_MARGIN) $(DRT_ITERATIONS) $(DRT_TIME_LIMIT) \
 	$(DRT_SEED) $(DRT_RETRIES) $(TEST_PORTS) $(DONT_USE_LAYOUT) $(FILL_CELLS))
 
 $(KIT_ECO)/final.def: $(STAMPS)/kit_eco.hash

@@ -16,31 +16,20 @@ CAP_SCALE = {"met1": 1.10, "met2": 1.10, "met3": 1.10, "met4": 1.06, "met5": 1.0
 RULE_LAYERS = {2: "met1", 3: "met2", 4: "met3", 5: "met4", 6: "met5"}
 
 
-def drop_cells(text, banned):
-    """Liberty text without the cell groups of the banned cells."""
+def ban_cells(text, banned):
+    """Liberty text with each banned cell marked dont_use."""
     out = []
     position = 0
-    dropped = []
-    for match in re.finditer(r'^\s*cell\s*\(\s*"?([\w]+)"?\s*\)\s*\{', text, re.M):
-        name = match.group(1)
-        if name not in banned or match.start() < position:
+    marked = []
+    for match in re.finditer(r'^([ \t]*)cell\s*\(\s*"?([\w]+)"?\s*\)\s*\{[^\n]*\n', text, re.M):
+        if match.group(2) not in banned:
             continue
-        depth = 0
-        end = match.end() - 1
-        while True:
-            char = text[end]
-            if char == "{":
-                depth += 1
-            elif char == "}":
-                depth -= 1
-                if depth == 0:
-                    break
-            end += 1
-        out.append(text[position:match.start()])
-        position = end + 1
-        dropped.append(name)
+        out.append(text[position:match.end()])
+        out.append(f"{match.group(1)}    dont_use : true ;\n")
+        position = match.end()
+        marked.append(match.group(2))
     out.append(text[position:])
-    return "".join(out), dropped
+    return "".join(out), marked
 
 
 def scale_rules(text):
@@ -76,18 +65,18 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    # ban the cells in every corner's Liberty
+    # mark the banned cells dont_use in every corner's Liberty
     banned = set(cells.banned_cells(cells.read_liberty([args.lib[0]])))
     if not banned:
         sys.exit("kit_update: no banned cell found in the library")
     (out / "banned.txt").write_text("".join(f"{name}\n" for name in sorted(banned)))
     print(f"kit_update: {len(banned)} cells banned")
     for lib in args.lib:
-        text, dropped = drop_cells(Path(lib).read_text(), banned)
-        if set(dropped) != banned:
-            sys.exit(f"kit_update: {lib} lacks {sorted(banned - set(dropped))}")
+        text, marked = ban_cells(Path(lib).read_text(), banned)
+        if set(marked) != banned:
+            sys.exit(f"kit_update: {lib} lacks {sorted(banned - set(marked))}")
         (out / Path(lib).name).write_text(text)
-        print(f"kit_update: {Path(lib).name} without {len(dropped)} cells")
+        print(f"kit_update: {Path(lib).name} with {len(marked)} cells marked dont_use")
 
     # raise the wire capacitance of every corner's rules
     for rules in args.rules:

@@ -27,13 +27,10 @@ remove_fillers
 extract_parasitics -ext_model_file $::env(KIT_UPDATE_RCX) -for_timing
 slack_line kit_eco "frozen layout, updated kit"
 
-# hold every cell where it stands, so that only changed cells move
+# note each cell's master and place, to tell the changed cells later
 set frozen_cells [dict create]
 foreach inst [$block getInsts] {
   dict set frozen_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
 }
 
 # The update bans x1 AOI and OAI cells of four or more inputs, which have an
@@ -51,45 +48,112 @@ foreach inst [$block getInsts] {
     error "kit_eco: no replacement for banned cell $name of [$inst getName]"
   }
   $inst swapMaster $twin
-  $inst setPlacementStatus PLACED
   incr swapped
 }
 puts "kit_eco: $swapped banned cells replaced by their x2 twins"
 
-# repair slew, load, setup and hold on the updated wires
-estimate_parasitics -global_routing
-repair_design_all -slew_margin $::env(ECO_SLEW_MARGIN)
+# The update's wire capacitance slows the clock edges at the registers.
+# Give each clock buffer that drives a register pin slower than the aim a
+# stronger twin; the aim at the slow corner stands for sign-off's limit of
+# 150 ps at the typical corner, 1.7 times slower here.
+set stronger [$db findMaster $::env(KIT_ECO_CLOCK_BUFFER)]
+set upsized 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $::env(KIT_ECO_CLOCK_SLEW)} continue
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstDriverInst]
+  if {$driver eq "NULL" || ![string match *clkbuf* [[$driver getMaster] getName]]} continue
+  if {[$driver getMaster] eq $stronger} continue
+  $driver swapMaster $stronger
+  incr upsized
+}
+puts "kit_eco: $upsized clock buffers made stronger"
+
+# repair slew, load, setup and hold on the wires extracted with the updated rules
+repair_design_all -slew_margin $::env(KIT_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-repair_design_all -slew_margin $::env(ECO_SLEW_MARGIN)
-join_fields
-detailed_placement
-check_placement
+repair_design_all -slew_margin $::env(KIT_ECO_SLEW_MARGIN)
 
-# unroute each net on a new, resized or moved cell, for the router to route again
-set unrouted 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $frozen_cells $name] &&
-      [dict get $frozen_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unrouted
+# Legalize and route what a round changed against the cells noted before it.
+# Every unchanged cell is held where it stands, so that legalization moves
+# only new and resized cells. Cells are held only after repair, since repair
+# cannot resize a held cell, and a weak driver kept so missed the slew limit.
+proc place_and_route_changes {before} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-puts "kit_eco: $unrouted nets unrouted around new, resized and moved cells"
-global_route -end_incremental
+  join_fields
+  detailed_placement
+  check_placement
 
-# free the held cells again
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  # unroute each net on a new, resized or moved cell, for the router to route again
+  set unrouted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+      }
+    }
   }
+  puts "kit_eco: $unrouted nets unrouted around new, resized and moved cells"
+  global_route -end_incremental
+
+  # free the held cells again
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # repair antennas and route
+  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  set violations [route_detail $::env(REPORT_DIR)/kit_eco_drc.rpt]
+  puts "kit_eco: $violations router violations left"
+  puts "kit_eco: [check_antennas -report_file $::env(REPORT_DIR)/antenna_kit_eco.rpt] antenna violations left"
+}
+
+# each cell's master and place
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+# pins over the slew limit
+proc slew_violations {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  return [regexp -all {VIOLATED} $text]
+}
+
+place_and_route_changes $frozen_cells
+
+# Repair slew once more on the routed wires, since the router's detours load
+# some nets more than the global routes did: after one round, 3 pins in the
+# crowded east mouth of the channel were over the limit (run 49).
+extract_parasitics -ext_model_file $::env(KIT_UPDATE_RCX) -for_timing
+set over [slew_violations]
+puts "kit_eco: $over pins over the slew limit on the rerouted wires"
+if {$over} {
+  set before [cell_places]
+  global_route -start_incremental
+  repair_design_all -slew_margin $::env(KIT_ECO_SLEW_MARGIN)
+  place_and_route_changes $before
+  extract_parasitics -ext_model_file $::env(KIT_UPDATE_RCX) -for_timing
+  puts "kit_eco: [slew_violations] pins over the slew limit after the second round"
 }
 
 # check that no macro moved
@@ -100,11 +164,7 @@ foreach {name location orient} $macro_places {
   }
 }
 
-# route what changed, repair antennas, and fill
-repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-set violations [route_detail $reports/kit_eco_drc.rpt]
-puts "kit_eco: $violations router violations left"
-puts "kit_eco: [check_antennas -report_file $reports/antenna_kit_eco.rpt] antenna violations left"
+# fill
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -176,6 +176,15 @@ export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0
 export ECO_SLEW_MARGIN = 5
 
+# kit-update ECO: a larger slew margin than the flow's routed repair, since sign-off's
+# extraction with the updated rules read 7 enable pins 2 ps over after a margin of 5%
+# (run 47), and clock buffers made stronger where a register's clock edge at the slow
+# corner is slower than 0.21 ns, which stands for 150 ps at the typical corner with
+# some room: at 0.23 ns 7 pins came out at 150.07 ps (run 48)
+export KIT_ECO_SLEW_MARGIN = 10
+export KIT_ECO_CLOCK_SLEW = 0.21
+export KIT_ECO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+
 # fill: plain fillers, since decap cells put in after routing can break spacing to wires
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 

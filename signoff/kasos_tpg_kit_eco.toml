@@ -8,7 +8,7 @@ synth = "build/kasos_tpg/synth/kasos_tpg.synth.v"
 def = "build/kasos_tpg/kit_eco/final.def"
 gds = "build/kasos_tpg/kit_eco/final.gds"
 
-# the update's Liberty, without its banned cells, and its extraction rules
+# the update's Liberty, its banned cells marked dont_use, and its extraction rules
 [[corner]]
 name = "ss_100C_1v60"
 lib = "build/kasos_tpg/kit_update/sky130_fd_sc_hd__ss_100C_1v60.lib"
@@ -24,11 +24,12 @@ name = "ff_n40C_1v95"
 lib = "build/kasos_tpg/kit_update/sky130_fd_sc_hd__ff_n40C_1v95.lib"
 rcx = "build/kasos_tpg/kit_update/rules.openrcx.sky130A.min.calibre"
 
-# no macro, pin or outline moves; only sizes and buffers may change
+# no macro, pin or outline moves; only sizes and buffers may change, the
+# clock tree's leaf buffers included
 [frozen]
-start = "build/kasos_tpg/layout/final.odb"
-keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the kit update lands as an ECO on the frozen routed database, which moves no macro, pin or outline"
+start = "build/kasos_tpg/layout/final.def"
+keep = ["ports", "logic", "pins", "pin_order", "outline"]
+reason = "the kit update lands as an ECO on the frozen routed database, which moves no macro, pin or outline; the ECO may make clock buffers stronger where the updated wires slow the clock edges"
 
 # at most 10% of the instances change
 [[goal]]
