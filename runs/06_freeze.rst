@@ -28,7 +28,7 @@ report and the cells under it.
 
 - The central channel was too low for the bus and the vote loops. Channels of
   230 and 250 um, with the field raised to give the south strip 440 um, cut
-  the first route's overflow to 168 and 69 tracks (runs 21, 22, 26).
+  the first route's overflow to 168 and 69 tracks (runs 22 and 26).
 - The midway bus registers' field was centred on the side channel between
   the second and third columns, on top of the second column's vote loops at
   its read corner. It now starts at that side channel (run 22).
@@ -86,3 +86,74 @@ hold buffer on a scan input, added after the last slew repair, then drove
 1.48 ns (run 22), so slew is repaired once more after hold, and the routed
 repair keeps a 5% slew margin, without which 13 ``scan_en`` pins came out
 2 ps over (run 29).
+
+Kit-update ECO
+--------------
+
+Run 47, ``make signoff`` from a clean checkout, signed off the frozen layout
+(SIGNOFF PASS) and ran the first ECO's sign-off, which failed in five checks::
+
+  fail mapped: 17 cell types with no Liberty and no [[macro]] entry: sky130_fd_sc_hd__a2111oi_0, ...
+  error frozen: incompatible database schema revision 0.139 > 0.129
+  fail slew/func/ss_100C_1v60: 7 pins over; worst u_regfile.g_drift[6].value[3]$_DFFE_PP_/DE 0.7518 ns
+  fail slew/func/tt_025C_1v80: 156.88 ps (at most 150), u_reg_port.port_wdata[6]$_DFF_P_/CLK; 23 of 9102 pins over
+
+The update's Liberty had the banned cells removed, so sign-off could read
+neither the synthesized reference nor the frozen netlist's logic; they are
+now marked ``dont_use``, and the ECO's own check fails on any that is left.
+The frozen start is given as the DEF, which sign-off's database reader takes.
+The updated wires slowed the clock edges at the registers, so the ECO gives a
+clock buffer a stronger twin where a register's edge at the slow corner is
+slower than 0.21 ns, which stands for 150 ps at the typical corner (0.23 ns
+left 7 pins at 150.07 ps, run 48). The ECO held every unchanged cell before
+repair, so repair could not resize a weak driver (run 48); cells are now held
+only for legalization. Slew is repaired once more on the rerouted wires,
+where three pins at the channel's east mouth were over after one round (run
+49).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 47
+     - Run 51
+   * - instances changed
+     - 1,342 (3.07%)
+     - 1,209 (2.75%)
+   * - banned cells left
+     - 0
+     - 0
+   * - setup WNS at ss, hold WNS at ff
+     - not reached
+     - +0.622 ns, +0.079 ns
+   * - sign-off
+     - failed in size, equiv, frozen, electrical, clocks
+     - SIGNOFF PASS, 30 checks
+
+Run 51 is ``make signoff`` from a clean checkout of commit 3122047, 47 minutes
+on 8 threads: both configurations end in SIGNOFF PASS and the own checks pass::
+
+  SIGNOFF PASS kasos_tpg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS kasos_tpg-kit_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  own checks: 4 passed, 0 failed
+
+The ECO's record of cell changes (``build/kasos_tpg/kit_eco/cell_changes.txt``)
+begins::
+
+  frozen instances 43722, ECO instances 43896
+  added 174, removed 0, resized 1038: 1212 changed, 2.77% (limit 10%)
+  banned cells left 0
+  resized, by cells:
+    a31oi_1 -> a31oi_2: 245
+    a32oi_1 -> a32oi_2: 232
+    o2bb2ai_1 -> o2bb2ai_2: 178
+    o221ai_1 -> o221ai_2: 78
+    clkbuf_8 -> clkbuf_16: 70
+
+It counts the netlist's instances without taps, and sign-off's ``frozen``
+check counts 171 added, 1,038 resized and 805 moved, 2.75%.
+
+Still open: global routing ends 99 tracks over its adjusted capacity on 93
+gcell edges, all with free tracks, where the target is none. The clock slew
+passes by 0.6 ps in the frozen layout (149.4 ps), and the insertion delay is
+6.8 ns at ss. Metal density was not checked.

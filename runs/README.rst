@@ -213,12 +213,305 @@ and macros.
      - 116%, 3.0%, 2,695
      - 0
      - 47.6%
+   * - 20
+     - 06_freeze
+     - global route, overflow
+     - +0.885
+     - 0
+     - +0.096
+     - 110%, 1.0%, 605
+     - not run
+     - 48%
+   * - 21
+     - 06_freeze
+     - global route, overflow
+     - +0.889
+     - 0
+     - +0.101
+     - 113%, 1.6%, 1,721
+     - not run
+     - 48%
+   * - 22
+     - 06_freeze
+     - routed, quick sign-off
+     - +1.541
+     - 0
+     - +0.061
+     - 112%, 0.5%, 245
+     - 0
+     - 47%
+   * - 23
+     - 06_freeze
+     - global route, overflow
+     - +1.104
+     - 0
+     - +0.082
+     - 121%, 2.4%, 2,380
+     - not run
+     - 47%
+   * - 24
+     - 06_freeze
+     - global route, overflow
+     - +0.594
+     - 0
+     - +0.071
+     - 135%, 1.0%, 1,833
+     - not run
+     - 48%
+   * - 25
+     - 06_freeze
+     - global route, overflow
+     - +0.857
+     - 0
+     - +0.097
+     - 110%, 0.4%, 1,343
+     - not run
+     - 48%
+   * - 26
+     - 06_freeze
+     - global route, overflow
+     - +0.524
+     - 0
+     - +0.060
+     - 108%, 0.7%, 312
+     - not run
+     - 47%
+   * - 27
+     - 06_freeze
+     - global route, overflow
+     - +1.211
+     - 0
+     - +0.120
+     - 125%, 1.8%, 2,119
+     - not run
+     - 47%
+   * - 28
+     - 06_freeze
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 1,688%, 9.8%
+     - not run
+     - not read
+   * - 29
+     - 06_freeze
+     - routed, quick sign-off
+     - +1.396
+     - 0
+     - +0.066
+     - 110%, 1.0%, 913
+     - 0
+     - 48%
+   * - 30
+     - 06_freeze
+     - global route, overflow
+     - +1.125
+     - 0
+     - +0.112
+     - 110%, 1.3%, 985
+     - not run
+     - 48%
+   * - 31
+     - 06_freeze
+     - routed, quick sign-off
+     - +1.291
+     - 0
+     - +0.058
+     - 110%, 1.1%, 460
+     - 0
+     - 48%
+   * - 32
+     - 06_freeze
+     - global route, overflow
+     - +0.713
+     - 0
+     - +0.086
+     - 110%, 1.5%, 835
+     - not run
+     - 48%
+   * - 33
+     - 06_freeze
+     - routed, quick sign-off
+     - +1.167
+     - 0
+     - +0.040
+     - 110%, 1.3%, 881
+     - 0
+     - 48%
+   * - 34
+     - 06_freeze
+     - routed, quick sign-off
+     - +1.297
+     - 0
+     - +0.035
+     - 110%, 1.6%, 808
+     - 0
+     - 48%
+   * - 35
+     - 06_freeze
+     - routed, quick sign-off
+     - +1.254
+     - 0
+     - +0.033
+     - 110%, 2.0%, 244
+     - 0
+     - 48%
+   * - 36
+     - 06_freeze
+     - global route, overflow
+     - +1.085
+     - 0
+     - +0.065
+     - 112%, 2.1%, 113
+     - not run
+     - 48%
+   * - 37
+     - 06_freeze
+     - global route, overflow
+     - +0.825
+     - 0
+     - +0.084
+     - 113%, 2.0%, 76
+     - not run
+     - 48%
+   * - 38
+     - 06_freeze
+     - global route, overflow
+     - +0.452
+     - 0
+     - +0.076
+     - 116%, 1.9%, 302
+     - not run
+     - 48%
+   * - 39
+     - 06_freeze
+     - global route, overflow
+     - +1.005
+     - 0
+     - +0.052
+     - 110%, 2.0%, 36
+     - not run
+     - 48%
+   * - 40
+     - 06_freeze
+     - global route, overflow
+     - +0.794
+     - 0
+     - +0.072
+     - 111%, 1.6%, 33
+     - not run
+     - 48%
+   * - 41
+     - 06_freeze
+     - global route, overflow
+     - +0.862
+     - 0
+     - +0.059
+     - 111%, 1.9%, 226
+     - not run
+     - 48%
+   * - 42
+     - 06_freeze
+     - global route, overflow
+     - +0.259
+     - 0
+     - +0.073
+     - 110%, 1.5%, 50
+     - not run
+     - 48%
+   * - 43
+     - 06_freeze
+     - global route, overflow
+     - +1.231
+     - 0
+     - +0.074
+     - 113%, 1.8%, 72
+     - not run
+     - 48%
+   * - 44
+     - 06_freeze
+     - routed, quick sign-off
+     - +1.160
+     - 0
+     - +0.063
+     - 111%, 1.6%, 33
+     - 0
+     - 48%
+   * - 45
+     - 06_freeze
+     - routed ECO, stopped
+     - +0.146
+     - 0
+     - +0.066
+     - 118%, 2.3%, 165
+     - 30 router
+     - 48%
+   * - 46
+     - 06_freeze
+     - routed, quick sign-off
+     - +0.977
+     - 0
+     - +0.082
+     - 113%, 1.9%, 99
+     - 0
+     - 48%
+   * - 47
+     - 06_freeze
+     - whole sign-off, both layouts
+     - +0.977
+     - 0
+     - +0.082
+     - 113%, 1.9%, 99
+     - 0
+     - 48.0%
+   * - 48
+     - 06_freeze
+     - ECO, sign-off in part
+     - +0.581
+     - 0
+     - +0.080
+     - not rerouted globally
+     - 0 router
+     - 48.0%
+   * - 49
+     - 06_freeze
+     - ECO, sign-off in part
+     - +0.621
+     - 0
+     - +0.079
+     - not rerouted globally
+     - 0 router
+     - 48.0%
+   * - 50
+     - 06_freeze
+     - ECO, sign-off in part
+     - +0.622
+     - 0
+     - +0.079
+     - not rerouted globally
+     - 0 router
+     - 48.0%
+   * - 51
+     - 06_freeze
+     - whole sign-off, both layouts
+     - +0.977
+     - 0
+     - +0.082
+     - 113%, 1.9%, 99
+     - 0
+     - 48.0%
 
 Runs 1 to 11 are the field studies of ``01_fields.rst`` and
 ``02_tracks.rst``; run 8 also stands for a variant with the fit engines in
-the south strip (1,728%, 10.5%). Runs 18 and 19 are ``make signoff`` from a
-clean checkout; run 19 is the committed flow, and ``signoff.csv`` holds its
-figures.
+the south strip (1,728%, 10.5%). Runs 18, 19, 47 and 51 are ``make signoff``
+from a clean checkout. Runs 20 to 51 use the frozen RTL of commit 99bf702,
+and from run 21 on the fixed outline. In runs that stopped at global route
+the setup and hold figures are the flow's estimates after the repair on the
+global routes; in the rest they are sign-off's, for the ECO rows of the ECO
+on the updated kit. Overflow is that of the last global route before
+detailed routing. Run 28 stopped in global routing. Run 51 is the committed
+flow, and ``signoff.csv`` holds its figures.
 
 Pictures
 --------

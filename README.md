@@ -5,66 +5,85 @@ ASIC. It takes the hits of one chamber station on its west edge, votes each hit
 for eight time-zero hypotheses into eight histograms held in 256x32 SRAM
 macros, fits the best peaks by least squares and sends 64-bit track stubs from
 its east edge, 344 cycles after each frame began. It runs at 80.16 MHz in
-sky130hd as one flat block of about 33,000 cells and eight macros.
+sky130hd as one flat block of about 33,500 cells and eight macros.
 
 ![Routed layout](runs/kasos_tpg_routed.png)
 
 ## Targets and results
 
-The layout figures come from run 19 of [runs/README.rst](runs/README.rst),
-`make signoff` from a clean checkout of the flow of commit 19e71f2, and the
-testbench figures from the same run. Figures
-that touch the SRAM macros rest on their typical-only view and are estimates.
+The figures come from run 51 of [runs/README.rst](runs/README.rst), `make
+signoff` from a clean checkout of commit 3122047, which signs off the frozen
+layout and its kit-update ECO and runs the own checks. Figures that touch the
+SRAM macros rest on their typical-only view and are estimates.
 
-| Target | Required | Measured |
-|---|---|---|
-| Main clock at ss, 1.60 V, 100 C | 80.16 MHz (12.475 ns) | setup slack +1.238 ns, every mode; +0.972 ns with the kit update's wire capacitance |
-| Hold at ff, -40 C, 1.95 V | slack 0 or more | +0.034 ns |
-| Register port clock, scan shift | 20 MHz, asynchronous | met in both modes |
-| Standard cells | about 36,000 | 33,404 synthesized (with 2 fit engines), 45,650 placed with scan, tree, repair and spares (taps and fill aside) |
-| SRAM macros | eight 256x32 | 8, 1,525,700 um2 |
-| Sustained hits | 8 per frame | 8.00 (`+test=workload`, 300 frames) |
-| Stub latency | at most 352 cycles | 345 (slot 1); 344 + slot |
-| Latency jitter | 0 | 0 |
-| Outline | 1.6:1, 44% starting utilization | 2680.88 x 1675.52 um core (1.60:1), 44.0% |
-| Static IR drop, 10 mW per macro | 3% per rail | 1.24% (22.4 mV), typical-model estimate |
-| Power on the workload | none | 139 mW, of which 105 mW is the macros' 10 mW figure, an estimate |
-| Clock skew, insertion at ss | none | 1.66 ns over all sinks (gated table registers), 4.0 ns mean insertion; port registers within 0.34 ns |
-| Update-banned cells | under 6% | 4.08% at synthesis, 1.95% in the routed design |
-| Coverage | 90% lines and branches | 99.4% and 98.3% |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 |
+| Target | Required | Frozen layout | Kit-update ECO |
+|---|---|---|---|
+| Main clock at ss, 1.60 V, 100 C | 80.16 MHz (12.475 ns) | setup slack +0.977 ns, every mode | +0.622 ns on the updated wires |
+| Hold at ff, -40 C, 1.95 V | slack 0 or more | +0.082 ns | +0.079 ns |
+| Register port clock, scan shift | 20 MHz, asynchronous | met in both modes | met in both modes |
+| Standard cells | about 36,000 | 33,524 synthesized (2 fit engines), 43,714 placed with scan, tree, repair and spares | 43,888 placed |
+| SRAM macros | eight 256x32 | 8, 1,525,700 um2 | unchanged |
+| Sustained hits | 8 per frame | 8.00 (`+test=workload`, 300 frames) | same netlist function |
+| Stub latency | at most 352 cycles | 345 (slot 1); 344 + slot | same |
+| Latency jitter | 0 | 0 | same |
+| Outline | 1.6:1, 44% starting utilization | 2695.60 x 1683.68 um core (1.60:1), 44.0%; 48.0% placed | unchanged |
+| Static IR drop, 10 mW per macro | 3% per rail | 1.28% (23.1 mV), estimate | 1.29% (23.1 mV), estimate |
+| Power on the workload | none | 148 mW, of which 105 mW is the macros' 10 mW figure, an estimate | 149 mW, an estimate |
+| Clock at the registers | 150 ps slew at tt | 149.4 ps; 6.8 ns mean insertion at ss, 1.10 ns skew, port registers within 0.50 ns | 129.6 ps; 7.0 ns insertion, 1.24 ns skew, port registers within 0.53 ns |
+| Kit update | no banned cell, at most 10% of instances changed | 878 banned cells (2.01%) | none left; 1,038 resized, 171 added, 0 removed: 2.75% |
+| Coverage | 90% lines and branches | 99.4% and 98.3% | |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | |
 
 ## Status
 
-The design is **not signed off**. The last whole run of `signoff run
-signoff/kasos_tpg.toml` (run 19) ended in SIGNOFF OPEN: 26 checks passed,
-among them slack in both modes at every corner, routing, antenna, drc, lvs,
-equiv, rtl, gatesim, crossings, power and ir, and the two that failed stand
-in [signoff/pending](signoff/pending) with their figures:
+The frozen layout and its kit-update ECO are **signed off**. In run 51,
+`signoff run signoff/kasos_tpg.toml` gave SIGNOFF PASS (29 checks passed) and
+`signoff run signoff/kasos_tpg_kit_eco.toml` gave SIGNOFF PASS (30 checks
+passed, the `[frozen]` comparison with the frozen layout and the ECO's goal of
+at most 10% of instances changed among them), and the own checks passed: the
+scan shift simulation through the nine chains of the frozen and the ECO
+netlists, the four-state simulation and the clock report. The ECO was signed
+off with the updated Liberty and the updated extraction rules, which
+`eco/kit_update.py` makes from the installed kit at build time.
 
-- electrical: 27 pins over the SDC's 0.75 ns slew limit at ss and one at
-  tt, worst a macro's chip select at 1.23 ns;
-- clocks: clock-pin slew of 177 ps at tt against 150 ps, under the gated
-  clocks of the table registers, whose flip-flops lie up to 700 um apart.
+RTL freeze is declared at commit 99bf702. Synthesis of that RTL measured
+415,929 um2 of standard cells, and scan adds 56,743 um2, so with the macros'
+1,525,700 um2 the outline at 44% starting utilization and 1.6:1 is a core of
+2695.60 x 1683.68 um (die 2715.84 x 1705.44 um), which `flow/config.mk`
+fixes. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 Closed: the specification, interface and design review; the reference model
 and the generated cases; the full-size RTL; the testbench with ten runs,
-coverage and mutants in CI; constraints by mode; the flow through global
-placement in CI with the equivalence check, sign-off's early checks and the
-floorplan and scan check; scan stitching with the scan shift simulation; the
-four-state simulation; the flow to GDS. The outline is fixed in
-`flow/config.mk`. RTL freeze is not declared yet.
+coverage and mutants in CI; constraints by mode; the flow to GDS with scan
+stitching, spare cells, the clock tree, routing and a routed repair; the
+kit-update ECO as a script on the frozen routed database with its own
+sign-off configuration; the hand-off views (`make handoff`); the flow through
+global placement in CI with the equivalence check, sign-off's early checks and
+the floorplan and scan check; the scan shift simulation through the chains of
+both netlists and the four-state simulation.
 
-Open: the slew misses and the clock slew under the table clock gates, the
-row select that synthesis merges into the fit engines (a register on the
-selected row is the likely last RTL change before freeze), the kit-update ECO and its sign-off,
-and the hand-off views. Two surviving mutants are equivalent and have no
-test that can catch them: a pair of count zero whose key bit differs in the
-vote bank's tracker clear, and a fit engine step that is never zero while a
-fit runs. Known weakness of the algorithm as specified: bins are 1024
-position units (four wire pitches), so 72% of the hits gathered in the
-workload have both sides in the candidate's bin, and the fit then takes the
-left side, which biases position and time-zero for hits right of their wire.
+Open, each with its figure in [signoff/pending](signoff/pending) or below:
+
+- Global routing still ends 99 tracks over its adjusted capacity on 93 gcell
+  edges, all with free tracks, at the channel's east mouth and in the south
+  field, where the target is none. Detailed routing closes with no violation.
+  [runs/06_freeze.rst](runs/06_freeze.rst) records the studies.
+- The clock's insertion delay is about 6.8 ns at ss, the price of the bound
+  on the distance between the tree's cells that meets the clock slew limit,
+  and the clock slew itself passes by 0.6 ps in the frozen layout.
+- The flow's own extraction reads a 0.05 ns hold miss at ff from the bus
+  entry to the midway register that sign-off's extraction does not; the
+  hand-off views use sign-off's.
+- Two surviving mutants are equivalent and have no test that can catch them:
+  a pair of count zero whose key bit differs in the vote bank's tracker
+  clear, and a fit engine step that is never zero while a fit runs.
+- Known weakness of the algorithm as specified: bins are 1024 position units
+  (four wire pitches), so 72% of the hits gathered in the workload have both
+  sides in the candidate's bin, and the fit then takes the left side, which
+  biases position and time-zero for hits right of their wire.
+- Metal density is not checked (`[decks] density` is off).
+
 The block is one flat level, so there is no flat timing across a hierarchy
 to run.
 
@@ -74,15 +93,18 @@ The specification is [doc/specification.rst](doc/specification.rst), and what
 you see at the ports and registers is in
 [doc/interface.rst](doc/interface.rst). The design review is in
 [doc/design_review.rst](doc/design_review.rst) and the notes for chip
-integration in [doc/integration.rst](doc/integration.rst). Run records are in
-[runs/](runs/).
+integration, with the hand-off views, in
+[doc/integration.rst](doc/integration.rst). The flow is described in
+[flow/README.rst](flow/README.rst) and the run records are in [runs/](runs/).
 
 | Command | What it does |
 |---|---|
 | `make ci` | the tests that CI runs: model unit tests, case files, sign-off's function checks with mutants and coverage, the flow through global placement with the floorplan check, equivalence of the placed netlist, and sign-off's early checks |
 | `make check-place` | synthesis through global placement, with the floorplan and scan check |
-| `make signoff` | the whole flow to GDS, then the sign-off command and the project's own checks |
-| `make own-checks` | the scan shift simulation, the four-state simulation and the clock report |
+| `make signoff` | the whole flow to GDS and the kit-update ECO, then both sign-offs and the project's own checks |
+| `make kit-eco` | the kit-update ECO on the frozen routed database |
+| `make handoff` | after `make signoff`: databases, GDS, LEF, Liberty and SPEF of each corner, netlists and constraints of both layouts, and the ECO's cell changes |
+| `make own-checks` | the scan shift simulation of both netlists, the four-state simulation and the clock report |
 | `python3 tests/gen_cases.py` | regenerates the testbench's case files from the reference model |
 
 The test command is `make ci`.
