@@ -157,3 +157,33 @@ Still open: global routing ends 99 tracks over its adjusted capacity on 93
 gcell edges, all with free tracks, where the target is none. The clock slew
 passes by 0.6 ps in the frozen layout (149.4 ps), and the insertion delay is
 6.8 ns at ss. Metal density was not checked.
+
+After run 51
+------------
+
+Three runs after the record tried to clear the last overflow and were not
+kept, so the committed flow is that of run 51.
+
+- Run 52 gave the selector's cells a free site on either side as well, since
+  its comparators stood under the overflow at the channel's east mouth. The
+  last global route ended 27 tracks over, from 99.
+- Run 53, its sign-off from a clean checkout, failed sign-off's port buffer
+  check, which run 51 had passed::
+
+    fail port_buffers: 29 ports meet logic with no buffer or pad between: stub_data[19], ...
+
+  The flow buffers only the input ports itself, and the output ports get a
+  buffer only where repair puts one. The committed flow's layout has one on
+  every output, but by that chance alone; this is a weakness of the flow.
+- Run 54 added output port buffers when the chains are stitched. The new
+  placement overflowed by 191 tracks, missed hold at ff by 8 ps on two hit
+  inputs and the clock slew at tt by 0.4 ps on 6 pins::
+
+    fail hold/func/ff_n40C_1v95: -0.008485 ns (at least 0), hit_data[3] to u_hit_input.port_hit[3]$_DFF_P_/D
+    fail slew/func/tt_025C_1v80: 150.44 ps (at most 150), u_regfile.g_offset[0].value[15]$_DFFE_PP_/CLK
+
+Runs 44 to 54 show how narrow the margins are: small changes of placement
+move the global overflow between 27 and 226 tracks, and the clock slew at tt
+and the hold at ff by a few picoseconds either way. The next work is a hold
+margin at the inputs and a clock slew aim with room, then the output port
+buffers of run 54, before the global overflow.

@@ -501,6 +501,33 @@ and macros.
      - 113%, 1.9%, 99
      - 0
      - 48.0%
+   * - 52
+     - 06_freeze
+     - global route, overflow
+     - +0.796
+     - 0
+     - +0.108
+     - 113%, 1.9%, 27
+     - not run
+     - 48%
+   * - 53
+     - 06_freeze
+     - whole sign-off, stopped
+     - not read
+     - not read
+     - not read
+     - 113%, 1.9%, 27
+     - 0
+     - 48%
+   * - 54
+     - 06_freeze
+     - sign-off, stopped
+     - met, not read
+     - 0
+     - -0.008
+     - 113%, 2.4%, 191
+     - 0
+     - 48%
 
 Runs 1 to 11 are the field studies of ``01_fields.rst`` and
 ``02_tracks.rst``; run 8 also stands for a variant with the fit engines in
@@ -511,7 +538,8 @@ the setup and hold figures are the flow's estimates after the repair on the
 global routes; in the rest they are sign-off's, for the ECO rows of the ECO
 on the updated kit. Overflow is that of the last global route before
 detailed routing. Run 28 stopped in global routing. Run 51 is the committed
-flow, and ``signoff.csv`` holds its figures.
+flow, and ``signoff.csv`` holds its figures; runs 52 to 54 came after it
+and were not kept.
 
 Pictures
 --------

@@ -72,6 +72,12 @@ Open, each with its figure in [signoff/pending](signoff/pending) or below:
 - The clock's insertion delay is about 6.8 ns at ss, the price of the bound
   on the distance between the tree's cells that meets the clock slew limit,
   and the clock slew itself passes by 0.6 ps in the frozen layout.
+- The output ports get their buffers from repair, not from a step of their
+  own. The committed layout has one on every output, but a later run with
+  a changed placement left 29 stub pins without one, and adding the buffers
+  at stitching moved the placement enough to miss hold at ff by 8 ps and
+  the clock slew by 0.4 ps (runs 53 and 54, not kept). The margins are that
+  narrow: hold at ff is +0.082 ns and the clock slew 0.6 ps under its limit.
 - The flow's own extraction reads a 0.05 ns hold miss at ff from the bus
   entry to the midway register that sign-off's extraction does not; the
   hand-off views use sign-off's.
