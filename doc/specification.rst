@@ -13,7 +13,7 @@ with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros.
 
 This document is the plan the RTL, the reference model (``model/``) and the
 testbench are built from. Ports, registers and the rules you can observe at
-them are in the interface specification (doc/interface.rst). Where the two
+them are in the Kasos-TPG interface specification. Where the two
 seem to differ, the interface specification binds.
 
 Units and pipeline
