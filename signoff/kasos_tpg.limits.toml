@@ -117,3 +117,11 @@ max = 352
 [[goal]]
 figure = "bench_latency_jitter_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 44% starting utilization at 1.6:1 gives a
+# core of 2695.60 x 1683.68 um and a die of 2715.84 x 1705.44 um; the bounds
+# lie within one row's area of that die
+[[goal]]
+figure = "die_area_um2"
+min = 4628000
+max = 4636000
