@@ -344,9 +344,10 @@ $(KIT_ECO)/final.gds: $(KIT_ECO)/final.def flow/gds.py
 	@test -s $@
 
 # record of the ECO's cell changes, which fails on a banned cell or on more
-# than a tenth of the instances changed
+# than a tenth of the placed cells added, removed, resized or moved
 $(KIT_ECO)/cell_changes.txt: $(KIT_ECO)/final.def $(FINAL).def eco/cell_changes.py
-	python3 eco/cell_changes.py --frozen $(FINAL).v --eco $(KIT_ECO)/final.v --banned $(KIT_UPDATE)/banned.txt --out $@
+	python3 eco/cell_changes.py --frozen $(FINAL).v --eco $(KIT_ECO)/final.v --frozen-def $(FINAL).def --eco-def $(KIT_ECO)/final.def \
+	  --banned $(KIT_UPDATE)/banned.txt --out $@
 
 # hand-off views of a layout, one corner a session, on the parasitics of its
 # sign-off run: folder, database, Liberty folder, sign-off folder

@@ -27,11 +27,17 @@ remove_fillers
 extract_parasitics -ext_model_file $::env(KIT_UPDATE_RCX) -for_timing
 slack_line kit_eco "frozen layout, updated kit"
 
-# note each cell's master and place, to tell the changed cells later
-set frozen_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set frozen_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# each cell's master, place and orientation
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
 }
+
+# note each cell as frozen, to tell the changed cells later
+set frozen_cells [cell_places]
 
 # The update bans x1 AOI and OAI cells of four or more inputs, which have an
 # x2 twin with the same pins. The flow keeps free sites beside each of them.
@@ -80,23 +86,51 @@ repair_design_all -slew_margin $::env(KIT_ECO_SLEW_MARGIN)
 # cannot resize a held cell, and a weak driver kept so missed the slew limit.
 proc place_and_route_changes {before} {
   set block [ord::get_db_block]
+
+  # hold the unchanged cells, noting the status each had
+  set held [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set status [$inst getPlacementStatus]
+    if {$status ni {PLACED FIRM} || ![dict exists $before $name]} continue
+    if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      dict set held $name $status
       $inst setPlacementStatus LOCKED
     }
   }
+  puts "kit_eco: [dict size $held] unchanged cells held for legalization"
+
   join_fields
   detailed_placement
   check_placement
+
+  # free the held cells again, each with the status it had
+  dict for {name status} $held {
+    [$block findInst $name] setPlacementStatus $status
+  }
+
+  # count the cells that legalization moved
+  set moved 0
+  set moved_resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master location orient
+    if {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+    if {$master eq [[$inst getMaster] getName]} {
+      incr moved
+    } else {
+      incr moved_resized
+    }
+  }
+  puts "kit_eco: legalization moved $moved unchanged and $moved_resized resized cells"
 
   # unroute each net on a new, resized or moved cell, for the router to route again
   set unrouted 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -110,27 +144,11 @@ proc place_and_route_changes {before} {
   puts "kit_eco: $unrouted nets unrouted around new, resized and moved cells"
   global_route -end_incremental
 
-  # free the held cells again
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
   # repair antennas and route
   repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
   set violations [route_detail $::env(REPORT_DIR)/kit_eco_drc.rpt]
   puts "kit_eco: $violations router violations left"
   puts "kit_eco: [check_antennas -report_file $::env(REPORT_DIR)/antenna_kit_eco.rpt] antenna violations left"
-}
-
-# each cell's master and place
-proc cell_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $places
 }
 
 # pins over the slew limit

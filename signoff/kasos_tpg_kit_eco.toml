@@ -31,10 +31,12 @@ start = "build/kasos_tpg/layout/final.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 reason = "the kit update lands as an ECO on the frozen routed database, which moves no macro, pin or outline; the ECO may make clock buffers stronger where the updated wires slow the clock edges"
 
-# at most 10% of the instances change
+# At most 10% of the placed cells are added, removed, resized or moved.
+# Sign-off counts a resized cell that legalization moved among the moved as
+# well, so such a cell counts twice here.
 [[goal]]
 figure = "eco_changed_pct"
-value = "(cells_added + cells_removed + cells_resized) * 100.0 / placed_cells"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / placed_cells"
 max = 10
 
 [[mode]]

@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-OWN_CHECKS = scan-sim scan-sim-eco fourstate clock-report
+OWN_CHECKS = scan-sim scan-sim-eco eco-frozen eco-banned fourstate clock-report
 OWN_RESULTS = $(BUILD)/own_checks
 SCAN_CHAINS ?= $(LAYOUT)/scan_chains.txt
 SRAM_MODEL = tests/models/$(SRAM).v
@@ -30,6 +30,14 @@ scan-sim: stitch
 # the same through the kit-update ECO's netlist, whose chains are the frozen layout's
 scan-sim-eco: kit-eco
 	bash tests/scan/scan_sim.sh $(BUILD)/kit_eco/final.v $(SCAN_CHAINS) $(OWN_RESULTS)/scan_eco
+
+# no macro, pin, row or outline of the frozen layout moved in the kit-update ECO
+eco-frozen: kit-eco
+	python3 tests/eco/check_frozen.py --frozen $(FINAL).def --eco $(BUILD)/kit_eco/final.def --lef $(SRAM_LEF)
+
+# no cell that the kit update bans is left in the ECO's netlist
+eco-banned: kit-eco
+	python3 tests/eco/check_banned.py --netlist $(BUILD)/kit_eco/final.v --banned $(BUILD)/kit_update/banned.txt
 
 # outputs known from reset on, in the RTL and the synthesized netlist
 fourstate: synth
