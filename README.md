@@ -28,11 +28,32 @@ SRAM macros rest on their typical-only view and are estimates.
 | Latency jitter | 0 | 0 | same |
 | Outline | 1.6:1, 44% starting utilization | 2695.60 x 1683.68 um core (1.60:1), 44.0%; 48.0% placed | unchanged |
 | Static IR drop, 10 mW per macro | 3% per rail | 1.28% (23.1 mV), estimate | 1.29% (23.1 mV), estimate |
-| Power on the workload | none | 148 mW, of which 105 mW is the macros' 10 mW figure, an estimate | 149 mW, an estimate |
+| Power on the workload | none | 148 mW, an estimate: 80 mW is the added 10 mW a macro, 25 mW the macros' clock pins in their typical view, 43 mW the standard cells | 149 mW, an estimate |
 | Clock at the registers | 150 ps slew at tt | 149.4 ps; 6.8 ns mean insertion at ss, 1.10 ns skew, port registers within 0.50 ns | 129.6 ps; 7.0 ns insertion, 1.24 ns skew, port registers within 0.53 ns |
 | Kit update | no banned cell, at most 10% of instances changed | 878 banned cells (2.01%) | none left; 1,038 resized, 171 added, 0 removed: 2.75% |
 | Coverage | 90% lines and branches | 99.4% and 98.3% | |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | |
+
+### Cells as placed
+
+`flow/cell_kinds.py` splits the placed cells of the frozen layout (run 51;
+run 56 rebuilt the same layout) by the step that added them. The plan gave
+about 36,000 cells. Synthesis with the two fit engines that the first
+synthesis set (`FIT_ENGINES` = 2) gives 33,524, and the layout adds 31% to
+that, mostly buffers from repair.
+
+| Kind | Cells |
+|---|---|
+| synthesized logic | 33,338 |
+| repair buffers, and logic rebuilt by repair | 5,818 and 277 |
+| clock tree | 2,331 |
+| hold buffers | 1,161 |
+| spares, with their ties | 360 |
+| SRAM pin drivers | 128 |
+| antenna diodes and repair cells | 108 and 88 |
+| port buffers | 65 |
+| ties | 40 |
+| **placed, as sign-off counts them** | **43,714** |
 
 ## Status
 
@@ -72,8 +93,8 @@ Open, each with its figure in [signoff/pending](signoff/pending) or below:
 - The clock's insertion delay is about 6.8 ns at ss, the price of the bound
   on the distance between the tree's cells that meets the clock slew limit,
   and the clock slew itself passes by 0.6 ps in the frozen layout.
-- The output ports get their buffers from repair, not from a step of their
-  own. The committed layout has one on every output, but a later run with
+- On main, the output ports get their buffers from repair, not from a step
+  of their own. The committed layout has one on every output, but a later run with
   a changed placement left 29 stub pins without one, and adding the buffers
   at stitching moved the placement enough to miss hold at ff by 8 ps and
   the clock slew by 0.4 ps (runs 53 and 54, not kept). The margins are that
@@ -88,7 +109,20 @@ Open, each with its figure in [signoff/pending](signoff/pending) or below:
   (four wire pitches), so 72% of the hits gathered in the workload have both
   sides in the candidate's bin, and the fit then takes the left side, which
   biases position and time-zero for hits right of their wire.
-- Metal density is not checked (`[decks] density` is off).
+- Metal density is not checked (`[decks] density` is off). The block
+  carries filler cells but no metal fill, so density is the chip's, after
+  its fill.
+- Closure with margin is not reached. The clock tree's mean insertion at ss
+  is 6.8 ns against an aim of 4.5 ns, the clock-pin slew at tt 149.4 ps
+  against an aim of 140 ps, and the port registers lie within 0.50 ns of
+  the mean against an aim of 0.40 ns. A designed trunk and a stage that
+  buffers every port at its pin stand on the branch `closure-trunk`, not
+  on main: the trunk's first version was slower than the stock tree (late
+  arrivals up to 8.1 ns at the tree stage), and
+  [runs/08_closure.rst](runs/08_closure.rst) records why and what comes
+  next. No second layout from a changed seed has been run.
+- Release 1.0 is not named. It is meant for the layout that meets the
+  closure aims above, so `signoff run --release` has not been run.
 
 The block is one flat level, so there is no flat timing across a hierarchy
 to run.
@@ -110,7 +144,7 @@ integration, with the hand-off views, in
 | `make signoff` | the whole flow to GDS and the kit-update ECO, then both sign-offs and the project's own checks |
 | `make kit-eco` | the kit-update ECO on the frozen routed database |
 | `make handoff` | after `make signoff`: databases, GDS, LEF, Liberty and SPEF of each corner, netlists and constraints of both layouts, and the ECO's cell changes |
-| `make own-checks` | the scan shift simulation of both netlists, the four-state simulation and the clock report |
+| `make own-checks` | the scan shift simulation of both netlists, the ECO's comparison of macros, pins and outline with the frozen layout, its count of banned cells, the four-state simulation and the clock report |
 | `python3 tests/gen_cases.py` | regenerates the testbench's case files from the reference model |
 
 The test command is `make ci`.
