@@ -349,21 +349,33 @@ $(KIT_ECO)/cell_changes.txt: $(KIT_ECO)/final.def $(FINAL).def eco/cell_changes.
 	python3 eco/cell_changes.py --frozen $(FINAL).v --eco $(KIT_ECO)/final.v --frozen-def $(FINAL).def --eco-def $(KIT_ECO)/final.def \
 	  --banned $(KIT_UPDATE)/banned.txt --out $@
 
-# hand-off views of a layout, one corner a session, on the parasitics of its
-# sign-off run: folder, database, Liberty folder, sign-off folder
+# hand-off views of a layout on the parasitics of its sign-off run, in one session
+# for each corner's timing model and one for the shift constraints, the models
+# marked where they rest on the SRAM's typical view: folder, database, Liberty
+# folder, sign-off folder
 define handoff_views
-@mkdir -p $(1) $(LOGS)
-@for corner in $(KIT_CORNERS); do \
+@mkdir -p $(1) $(HANDOFF)/raw/$(notdir $(1)) $(LOGS)
+@rm -f $(HANDOFF)/raw/$(notdir $(1))/* $(foreach view,.lef .v .func.sdc .shift.sdc,$(1)/$(DESIGN)$(view))
+@for session in $(foreach corner,$(KIT_CORNERS),func:$(corner)) shift:$(firstword $(KIT_CORNERS)); do \
+  mode=$${session%%:*}; corner=$${session#*:}; \
   spef=$(4)/parasitics/$$corner.spef; \
   test -s $$spef || { echo "handoff: no $$spef; run make signoff first"; exit 1; }; \
   case $$corner in ss_*) views=1;; *) views=0;; esac; \
-  log=$(LOGS)/handoff_$(notdir $(1))_$$corner.log; \
-  echo "handoff: $(notdir $(1)) at $$corner"; \
-  THREADS=4 HANDOFF_ODB=$(2) HANDOFF_LIB=$(3)/sky130_fd_sc_hd__$$corner.lib HANDOFF_SPEF=$$spef \
-    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(1) HANDOFF_VIEWS=$$views $(LAYOUT_RUN) flow/handoff.tcl > $$log 2>&1 || exit 1; \
+  raw=$(HANDOFF)/raw/$(notdir $(1))/$(DESIGN)_$$corner; \
+  log=$(LOGS)/handoff_$(notdir $(1))_$${mode}_$$corner.log; \
+  echo "handoff: $(notdir $(1)) $$mode at $$corner"; \
+  THREADS=4 HANDOFF_ODB=$(2) HANDOFF_LIB=$(3)/sky130_fd_sc_hd__$$corner.lib HANDOFF_SPEF=$$spef HANDOFF_CORNER=$$corner \
+    HANDOFF_MODE=$$mode HANDOFF_DIR=$(1) HANDOFF_VIEWS=$$views HANDOFF_MODEL=$$raw.lib HANDOFF_PATHS=$$raw.paths \
+    $(LAYOUT_RUN) flow/handoff.tcl > $$log 2>&1 || exit 1; \
   if grep -E "$(LAYOUT_ERRORS)" $$log; then exit 1; fi; \
   grep "^handoff:" $$log; \
-  cp $$spef $(1)/$(DESIGN)_$$corner.spef; \
+  if [ $$mode = func ]; then \
+    python3 flow/mark_sram_arcs.py --lib $$raw.lib --paths $$raw.paths --out $(1)/$(DESIGN)_$$corner.lib || exit 1; \
+    cp $$spef $(1)/$(DESIGN)_$$corner.spef; \
+  fi; \
+done
+@for view in $(DESIGN).lef $(DESIGN).v $(DESIGN).func.sdc $(DESIGN).shift.sdc; do \
+  test -s $(1)/$$view || { echo "handoff: no $(1)/$$view"; exit 1; }; \
 done
 endef
 
@@ -372,12 +384,12 @@ endef
 HANDOFF = $(BUILD)/handoff
 handoff: $(HANDOFF)/frozen/$(DESIGN).gds $(HANDOFF)/kit_eco/$(DESIGN).gds
 
-$(HANDOFF)/frozen/$(DESIGN).gds: $(FINAL).gds flow/handoff.tcl $(SDC_FILES)
+$(HANDOFF)/frozen/$(DESIGN).gds: $(FINAL).gds flow/handoff.tcl flow/mark_sram_arcs.py $(SDC_FILES)
 	$(call handoff_views,$(HANDOFF)/frozen,$(FINAL).odb,$(KIT_LIB_DIR),build/signoff/$(DESIGN))
 	cp $(FINAL).odb $(HANDOFF)/frozen/$(DESIGN).odb
 	cp $(FINAL).gds $@
 
-$(HANDOFF)/kit_eco/$(DESIGN).gds: $(KIT_ECO)/final.gds $(KIT_ECO)/cell_changes.txt flow/handoff.tcl $(SDC_FILES)
+$(HANDOFF)/kit_eco/$(DESIGN).gds: $(KIT_ECO)/final.gds $(KIT_ECO)/cell_changes.txt flow/handoff.tcl flow/mark_sram_arcs.py $(SDC_FILES)
 	$(call handoff_views,$(HANDOFF)/kit_eco,$(KIT_ECO)/final.odb,$(KIT_UPDATE),build/signoff/$(DESIGN)-kit_eco)
 	cp $(KIT_ECO)/final.odb $(HANDOFF)/kit_eco/$(DESIGN).odb
 	cp $(KIT_ECO)/cell_changes.txt $(HANDOFF)/kit_eco/cell_changes.txt
