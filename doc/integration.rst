@@ -97,7 +97,7 @@ block holds only its power straps, and the rest of met5 over the block belongs
 to the chip. The abstract marks every such shape as an obstruction.
 
 Every input port other than the clocks drives one buffer, and in the
-released layouts the outputs are driven by a buffer that repair put there,
+signed-off layouts the outputs are driven by a buffer that repair put there,
 not by a flow step of its own. The timing models give the
 capacitance and the limits of each pin. The block
 was signed off with ``sky130_fd_sc_hd__buf_4`` driving each input and 10 fF

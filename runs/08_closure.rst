@@ -3,8 +3,8 @@ Closure with margin: first steps
 
 Run 51 signs off, but on margins of a few picoseconds. This record covers
 the first work on a clock trunk and on port buffers from a flow step of
-their own (run 55, stopped at the clock tree stage and not kept), and the
-sign-off of the committed flow with the counted ECO moves (run 56).
+their own (runs 55 and 57, stopped at the clock tree stage and not kept),
+and the sign-off of the committed flow with the counted ECO moves (run 56).
 
 Where the insertion delay comes from
 ------------------------------------
@@ -77,11 +77,42 @@ to 800, and the trees under the taps were not balanced against those under
 the gates, which the builder grows as trees of their own when their nets
 are named. Late arrivals at the registers ran from 2.9 to 8.1 ns.
 
-The next layout of the trunk follows from these figures: equal groups of
-sinks by recursive bisection, repeaters every 450 um on the trunk, each
-clock gate a tap of its own at the same trunk depth as the register taps,
-and a balancing step that adds delay at the root of early subtrees. It is
-not built yet.
+Run 57: equal groups and repeaters (not kept)
+---------------------------------------------
+
+The second version of the script follows from these figures. It halves the
+port's registers recursively into 16 taps of 215 to 217 sinks, makes each
+clock gate and each macro's clock pins a tap of its own, builds a tree of
+quarters over the 38 taps with a ``clkbuf_16`` repeater at least every
+450 um (14 repeaters), and pads shallower branches so that every tap lies
+the same number of stages from the port. With the bound between the tree
+builder's own cells raised to 400 um, the tree stage gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Late arrival at ss, placement estimates
+   * - trunk, port to taps
+     - about 3.2 ns (nine stages of 0.35 to 0.4 ns)
+   * - trees under 13 of the 16 register taps
+     - 0.85 to 1.3 ns, so registers at 4.1 to 4.9 ns
+   * - trees under three register taps
+     - 2.0 to 2.7 ns (7 to 9 levels), so registers at 5.7 to 7.0 ns
+   * - trees behind the clock gates
+     - 1.4 to 2.4 ns after the gate (vote banks 1.7 to 2.4 ns)
+   * - ``reg_clk``, 73 registers
+     - 2.8 to 3.0 ns (five levels under one tap)
+
+The register taps now start together, but the tree builder deepens the
+trees of three of them to the arrival of the gated registers that they
+exchange data with, and the vote banks' gated trees are long because their
+registers span up to 1,900 um. The mean stays above the 4.5 ns aim. The
+next steps are stages of 0.25 ns on the trunk (shorter segments or a
+second ``clkbuf_16`` where a node drives four loads), vote bank registers
+kept near their gate, and a build of the whole flow with the trunk to see
+its effect on hold buffers and slew. Both versions stand on the branch
+``closure-trunk``.
 
 Port buffers in a stage of their own
 ------------------------------------
@@ -113,7 +144,46 @@ cells in place and gives them back their own status (taps stay FIXED as in
 the frozen layout). The changed share of the ECO now counts moved cells:
 (added + removed + resized + moved) over placed cells. Sign-off counts a
 resized cell that legalization moved among the moved too, so such a cell
-counts twice. Its figures are in the README and in ``signoff.csv``.
+counts twice. It took 55 minutes on 8 threads and ended::
+
+    SIGNOFF PASS kasos_tpg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS kasos_tpg-kit_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    check_frozen: PASS, outline, rows, every macro and every pin as frozen
+    check_banned: 0 instances of banned cells
+    own checks: 6 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen layout
+     - Kit-update ECO
+   * - setup at ss
+     - +0.977 ns
+     - +0.622 ns
+   * - hold at ff
+     - +0.082 ns
+     - +0.079 ns
+   * - clock-pin slew at tt
+     - 149.4 ps
+     - 129.6 ps
+   * - mean clock insertion at ss
+     - 6.84 ns
+     - 6.99 ns
+   * - port registers against the mean
+     - 0.50 ns
+     - 0.53 ns
+   * - cells added, removed, resized, moved
+     -
+     - 171, 0, 1,038, 805
+   * - changed share
+     -
+     - 4.59% (2.75% without the moves)
+
+The frozen figures equal those of run 51, and the ECO's placements too: no
+unchanged cell moved, and the 805 moved cells are resized cells whose wider
+twin had to shift. The ECO's DEF now keeps its taps FIXED as the frozen one
+does. These figures are in the README and in ``signoff.csv``.
 
 Aims of the closure, as they stand
 ----------------------------------

@@ -528,6 +528,42 @@ and macros.
      - 113%, 2.4%, 191
      - 0
      - 48%
+   * - 55
+     - 08_closure
+     - clock tree, stopped
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - 56
+     - 08_closure
+     - sign-off
+     - +0.977
+     - 0
+     - +0.082
+     - 113%, 1.9%, 99
+     - 0
+     - 48%
+   * - 56 ECO
+     - 08_closure
+     - sign-off
+     - +0.622
+     - 0
+     - +0.079
+     - as run 56
+     - 0
+     - 48%
+   * - 57
+     - 08_closure
+     - clock tree, stopped
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
 
 Runs 1 to 11 are the field studies of ``01_fields.rst`` and
 ``02_tracks.rst``; run 8 also stands for a variant with the fit engines in
@@ -538,8 +574,11 @@ the setup and hold figures are the flow's estimates after the repair on the
 global routes; in the rest they are sign-off's, for the ECO rows of the ECO
 on the updated kit. Overflow is that of the last global route before
 detailed routing. Run 28 stopped in global routing. Run 51 is the committed
-flow, and ``signoff.csv`` holds its figures; runs 52 to 54 came after it
-and were not kept.
+flow; runs 52 to 54 came after it and were not kept. Run 56 rebuilt the
+same layout from a clean checkout of commit c69770b, with the ECO's count
+of moved cells, and ``signoff.csv`` holds its figures. Runs 55 and 57 tried
+a designed clock trunk and stopped at the tree stage
+(``07_constraints.rst`` records the exceptions of run 51).
 
 Pictures
 --------

@@ -21,7 +21,7 @@ kasos_tpg-kit_eco,bench_latency_max_cycles,345
 kasos_tpg-kit_eco,cell_area_um2,610474
 kasos_tpg-kit_eco,core_area_um2,4.53853e+06
 kasos_tpg-kit_eco,die_area_um2,4.6317e+06
-kasos_tpg-kit_eco,eco_changed_pct,2.75474
+kasos_tpg-kit_eco,eco_changed_pct,4.58895
 kasos_tpg-kit_eco,excepted_endpoints,13652
 kasos_tpg-kit_eco,exceptions,6
 kasos_tpg-kit_eco,hold_slack_ns,0.079138

@@ -11,8 +11,9 @@ sky130hd as one flat block of about 33,500 cells and eight macros.
 
 ## Targets and results
 
-The figures come from run 51 of [runs/README.rst](runs/README.rst), `make
-signoff` from a clean checkout of commit 3122047, which signs off the frozen
+The figures come from run 56 of [runs/README.rst](runs/README.rst), `make
+signoff` from a clean checkout of commit c69770b (55 minutes on 8 threads),
+which rebuilt the layout of run 51 (commit 3122047) and signs off the frozen
 layout and its kit-update ECO and runs the own checks. Figures that touch the
 SRAM macros rest on their typical-only view and are estimates.
 
@@ -30,14 +31,14 @@ SRAM macros rest on their typical-only view and are estimates.
 | Static IR drop, 10 mW per macro | 3% per rail | 1.28% (23.1 mV), estimate | 1.29% (23.1 mV), estimate |
 | Power on the workload | none | 148 mW, an estimate: 80 mW is the added 10 mW a macro, 25 mW the macros' clock pins in their typical view, 43 mW the standard cells | 149 mW, an estimate |
 | Clock at the registers | 150 ps slew at tt | 149.4 ps; 6.8 ns mean insertion at ss, 1.10 ns skew, port registers within 0.50 ns | 129.6 ps; 7.0 ns insertion, 1.24 ns skew, port registers within 0.53 ns |
-| Kit update | no banned cell, at most 10% of instances changed | 878 banned cells (2.01%) | none left; 1,038 resized, 171 added, 0 removed: 2.75% |
+| Kit update | no banned cell, at most 10% of placed cells added, removed, resized or moved | 878 banned cells (2.01%) | none left; 171 added, 0 removed, 1,038 resized, 805 moved: 4.59% (each of the 805 moved cells is also resized, and sign-off counts it twice) |
 | Coverage | 90% lines and branches | 99.4% and 98.3% | |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | |
 
 ### Cells as placed
 
-`flow/cell_kinds.py` splits the placed cells of the frozen layout (run 51;
-run 56 rebuilt the same layout) by the step that added them. The plan gave
+`flow/cell_kinds.py` splits the placed cells of the frozen layout (run 51,
+which run 56 rebuilt) by the step that added them. The plan gave
 about 36,000 cells. Synthesis with the two fit engines that the first
 synthesis set (`FIT_ENGINES` = 2) gives 33,524, and the layout adds 31% to
 that, mostly buffers from repair.
@@ -57,15 +58,20 @@ that, mostly buffers from repair.
 
 ## Status
 
-The frozen layout and its kit-update ECO are **signed off**. In run 51,
+The frozen layout and its kit-update ECO are **signed off**. In run 56,
 `signoff run signoff/kasos_tpg.toml` gave SIGNOFF PASS (29 checks passed) and
 `signoff run signoff/kasos_tpg_kit_eco.toml` gave SIGNOFF PASS (30 checks
 passed, the `[frozen]` comparison with the frozen layout and the ECO's goal of
-at most 10% of instances changed among them), and the own checks passed: the
-scan shift simulation through the nine chains of the frozen and the ECO
-netlists, the four-state simulation and the clock report. The ECO was signed
-off with the updated Liberty and the updated extraction rules, which
-`eco/kit_update.py` makes from the installed kit at build time.
+at most 10% of placed cells added, removed, resized or moved among them), and
+the six own checks passed: the scan shift simulation through the nine chains
+of the frozen and the ECO netlists, the comparison of every macro, pin, row
+and the outline of the ECO with the frozen DEF, the count of banned cells in
+the ECO's netlist (none), the four-state simulation and the clock report. The
+ECO holds every unchanged cell in place, and was signed off with the updated
+Liberty and the updated extraction rules, which `eco/kit_update.py` makes from
+the installed kit at build time. The frozen figures of run 56 equal those of
+run 51. Release 1.0 is not named (see below), so `signoff run --release` has
+not been run.
 
 RTL freeze is declared at commit 99bf702. Synthesis of that RTL measured
 415,929 um2 of standard cells, and scan adds 56,743 um2, so with the macros'
@@ -117,8 +123,10 @@ Open, each with its figure in [signoff/pending](signoff/pending) or below:
   against an aim of 140 ps, and the port registers lie within 0.50 ns of
   the mean against an aim of 0.40 ns. A designed trunk and a stage that
   buffers every port at its pin stand on the branch `closure-trunk`, not
-  on main: the trunk's first version was slower than the stock tree (late
-  arrivals up to 8.1 ns at the tree stage), and
+  on main: at the tree stage its first version was slower than the stock
+  tree (late arrivals up to 8.1 ns), and its second brought 13 of 16
+  register taps to 4.1 to 4.9 ns but left gated registers and three taps
+  later, so the mean stays above the aim. 
   [runs/08_closure.rst](runs/08_closure.rst) records why and what comes
   next. No second layout from a changed seed has been run.
 - Release 1.0 is not named. It is meant for the layout that meets the
