@@ -111,8 +111,9 @@ registers span up to 1,900 um. The mean stays above the 4.5 ns aim. The
 next steps are stages of 0.25 ns on the trunk (shorter segments or a
 second ``clkbuf_16`` where a node drives four loads), vote bank registers
 kept near their gate, and a build of the whole flow with the trunk to see
-its effect on hold buffers and slew. Both versions stand on the branch
-``closure-trunk``.
+its effect on hold buffers and slew. The second version, with the port
+stage, is ``08_closure_trunk.patch``, the difference from commit c69770b,
+which ``git apply`` puts back.
 
 Port buffers in a stage of their own
 ------------------------------------
@@ -132,7 +133,7 @@ delay cell. Its first version left a buffer 323 um from its pin, because
 the fields along the east and west edges are exclusive regions and
 legalization pushed the new cells out of them; joining each new cell to
 the field that holds its pin brought the farthest to 16.7 um. The stage
-and the trunk stand together on the branch ``closure-trunk``, not on main,
+and the trunk stand together in ``08_closure_trunk.patch``, not on main,
 since the flow was not run past the tree with them.
 
 Run 56: sign-off of the committed flow

@@ -122,8 +122,8 @@ Open, each with its figure in [signoff/pending](signoff/pending) or below:
   is 6.8 ns against an aim of 4.5 ns, the clock-pin slew at tt 149.4 ps
   against an aim of 140 ps, and the port registers lie within 0.50 ns of
   the mean against an aim of 0.40 ns. A designed trunk and a stage that
-  buffers every port at its pin stand on the branch `closure-trunk`, not
-  on main: at the tree stage its first version was slower than the stock
+  buffers every port at its pin stand in
+  [runs/08_closure_trunk.patch](runs/08_closure_trunk.patch), not on main: at the tree stage the trunk's first version was slower than the stock
   tree (late arrivals up to 8.1 ns), and its second brought 13 of 16
   register taps to 4.1 to 4.9 ns but left gated registers and three taps
   later, so the mean stays above the aim. 
