@@ -33,6 +33,7 @@ export EQUIV_BUDGET = 1800
 export DONT_USE_CELLS = $(DONT_USE_KIT) $(DONT_USE_UPDATE)
 PLACED = $(LAYOUT)/6_place
 STITCHED = $(LAYOUT)/7_stitch
+PORTED = $(LAYOUT)/7_ports
 export SCAN_CHAINS = $(LAYOUT)/scan_chains.txt
 export REPORT_DIR = $(REPORTS)
 export FINAL = $(LAYOUT)/final
@@ -68,7 +69,7 @@ endef
 
 .PHONY: all kit synth cells floorplan pins grid taps scan place report picture \
 	check-place equiv-place signoff-early versions clean FORCE \
-	fields stitch spares cts repair groute route eco fill final gds pictures signoff signoff-quick equiv-final kit-margin \
+	fields stitch ports spares cts repair groute route eco fill final gds pictures signoff signoff-quick equiv-final kit-margin \
 	kit-update kit-eco kit-eco-gds signoff-kit-eco handoff
 
 all: report
@@ -205,21 +206,31 @@ $(STAMPS)/stitch.hash: $(PLACED).odb FORCE
 $(STITCHED).odb: $(STAMPS)/stitch.hash
 	$(call route_stage,flow/stitch.tcl,$(STITCHED),$(PLACED))
 
+# a buffer at every port's pin, and a delay cell behind the inputs whose hold
+# is budgeted from zero
+ports: $(PORTED).odb
+
+$(STAMPS)/ports.hash: $(STITCHED).odb FORCE
+	$(call stamp,$(STITCHED).odb flow/ports.tcl flow/open.tcl,$(PORT_BUFFER) $(PORT_HOLD_CELL) $(PORT_HOLD_PORTS) $(PORT_UNBUFFERED))
+
+$(PORTED).odb: $(STAMPS)/ports.hash
+	$(call route_stage,flow/ports.tcl,$(PORTED),$(STITCHED))
+
 # spare cells, and room beside the cells that the kit update swaps
 spares: $(LAYOUT)/8_spares.odb
 
-$(STAMPS)/spares.hash: $(STITCHED).odb FORCE
-	$(call stamp,$(STITCHED).odb flow/spares.tcl flow/padding.tcl flow/open.tcl,$(SPARE_CELLS) $(SPARE_GRID) $(PAD_MASTERS) $(PAD_SITES) $(SWAP_MASTERS))
+$(STAMPS)/spares.hash: $(PORTED).odb FORCE
+	$(call stamp,$(PORTED).odb flow/spares.tcl flow/padding.tcl flow/open.tcl,$(SPARE_CELLS) $(SPARE_GRID) $(PAD_MASTERS) $(PAD_SITES) $(SWAP_MASTERS))
 
 $(LAYOUT)/8_spares.odb: $(STAMPS)/spares.hash
-	$(call route_stage,flow/spares.tcl,$(LAYOUT)/8_spares,$(STITCHED))
+	$(call route_stage,flow/spares.tcl,$(LAYOUT)/8_spares,$(PORTED))
 
 # clock trees
 cts: $(LAYOUT)/9_cts.odb
 
 $(STAMPS)/cts.hash: $(LAYOUT)/8_spares.odb FORCE
 	$(call stamp,$(LAYOUT)/8_spares.odb $(SDC_FILES) flow/cts.tcl flow/padding.tcl flow/open.tcl,\
-	$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_TRUNK_LAYERS) $(DONT_USE_LAYOUT))
+	$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_TRUNK_LAYERS) $(CTS_TAPS) $(CTS_TRUNK_SEGMENT) $(CTS_TRUNK_ALPHA) $(CTS_TRUNK_FANOUT) $(MACRO_HALO) $(DONT_USE_LAYOUT))
 
 $(LAYOUT)/9_cts.odb: $(STAMPS)/cts.hash
 	$(call route_stage,flow/cts.tcl,$(LAYOUT)/9_cts,$(LAYOUT)/8_spares)

@@ -97,10 +97,20 @@ export PLACE_DENSITY = 0.55
 export PLACE_SEED = 1
 export PAD_UNITS = ^(u_regfile\.|g_bank)
 
-# scan chains: eight on clk, one on reg_clk, stitched in bands of five rows; input port buffers
+# scan chains: eight on clk, one on reg_clk, stitched in bands of five rows
 export SCAN_CLK_CHAINS = 8
 export SCAN_BAND = 13.6
+
+# port buffers at the pins, the clocks left to their trees
+# Inputs on clk are budgeted against a register near the mean clock arrival
+# with a minimum delay of 0, and the capture clock's late derate then asks
+# the path for 5% of the insertion delay more than the skew. A delay cell of
+# about 0.1 ns at the fast corner behind each such input holds that by
+# construction; run 54 missed hold by 8 ps on hit_data[3] without one.
 export PORT_BUFFER = sky130_fd_sc_hd__buf_2
+export PORT_HOLD_CELL = sky130_fd_sc_hd__dlymetal6s4s_1
+export PORT_HOLD_PORTS = hit_* scan_in*
+export PORT_UNBUFFERED = clk reg_clk
 
 # spare cells: a cluster of gates and a flip-flop at each point of a grid over the core
 export SPARE_CELLS = sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 \
@@ -142,8 +152,14 @@ export CTS_MAX_SKEW = 0.3
 export CTS_MAX_SLEW = 0.13
 export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUFFER_DISTANCE = 200
+export CTS_BUFFER_DISTANCE = 400
 export CTS_TRUNK_LAYERS = met3-met4
+# trunk: register taps over geographic clusters, a Prim-Dijkstra tree over
+# them, the gates and the macros, repeaters at least every segment (um)
+export CTS_TAPS = 24
+export CTS_TRUNK_SEGMENT = 500
+export CTS_TRUNK_ALPHA = 0.9
+export CTS_TRUNK_FANOUT = 3
 
 # post-tree repair: the kit update's added wire capacitance at the slow corner, and its
 # largest factor on every wire for the check of the routed layout

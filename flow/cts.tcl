@@ -1,26 +1,276 @@
 # Kasos-TPG clock tree
+#
+# Each clock port gets a trunk that this script designs from the placed
+# sinks, and the tree builder adds only the leaves under the trunk's taps:
+#  1. taps: every clock gate, moved to the middle of its registers; a buffer
+#     over each macro's clock pins; and a buffer over each geographic cluster
+#     of the port's other registers (k-means, seeded by recursive halving)
+#  2. the leaves under every tap, by the tree builder
+#  3. each tap's latency, from its input to the mean arrival at its sinks
+#  4. the trunk: a Prim-Dijkstra tree from the port over the taps, which keeps
+#     each tap's path near its shortest while sharing wire, with a clkbuf_16
+#     at each branching tap and repeaters at least every CTS_TRUNK_SEGMENT um
+#  5. delay buffers at each tap's input, so that the sinks of every tap are
+#     reached together: first from a delay model, then corrected twice from
+#     the measured arrivals
+# The trunk's nets get a rule of double width and spacing on met3 and met4,
+# and its cells are kept from later repairs.
 
 source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/padding.tcl
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
 set_dont_use $::env(DONT_USE_LAYOUT)
-estimate_parasitics -placement
+set trunk_buffer [$db findMaster $::env(CTS_ROOT_BUFFER)]
+set pad_buffer [$db findMaster $::env(CTS_LEAF_BUFFER)]
+set segment [ord::microns_to_dbu $::env(CTS_TRUNK_SEGMENT)]
+set halo [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 10}]]
 
-# Build both trees from clock buffers, skew and slew bounded. The tree is
-# built on slow-corner estimates, and the slew at the registers on the routed
-# and extracted wires at the typical corner came out about equal to the aim,
-# so the aim lies under sign-off's typical-corner limit. The slew aim holds
-# only at the registers, so the distance between the tree's own cells is
-# bounded too: a net of 880 um inside the tree fed its leaves a 0.26 ns edge.
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+# Delay model of a trunk stage at the slow corner, from the kit's clkbuf_16
+# tables: about 0.19 ns unloaded and 1.15 ns per pF, with the clock wire's
+# capacitance per um from the extraction settings. It only places the first
+# delay buffers; the measured arrivals correct them.
+set wire_pf_per_um 2.15e-4
+set input_pf 0.0075
+set pad_delay 0.2
+proc stage_delay {wire_um loads} {
+  global wire_pf_per_um input_pf
+  expr {0.19 + 1.15 * ($wire_um * $wire_pf_per_um + $loads * $input_pf)}
+}
+
+# macro boxes with their halo, where no trunk cell may stand
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+# the nearest point outside every macro
+proc free_point {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      set moves [list [list [expr {$x - $x1}] [expr {$x1 - 1}] $y] [list [expr {$x2 - $x}] [expr {$x2 + 1}] $y] \
+        [list [expr {$y - $y1}] $x [expr {$y1 - 1}]] [list [expr {$y2 - $y}] $x [expr {$y2 + 1}]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] -> x y
+    }
+  }
+  list $x $y
+}
+
+proc iterm_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc centroid {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    lassign $point x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set count [llength $points]
+  list [expr {round($sx / $count)}] [expr {round($sy / $count)}]
+}
+
+# Put a new cell at a point outside the macros, and into the field whose
+# region holds that point, since the fields are exclusive regions and would
+# push it away from its loads.
+proc add_cell {master name point} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  lassign [free_point {*}$point] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        return $inst
+      }
+    }
+  }
+  return $inst
+}
+
+# a new clock net from a cell's output to the given input pins
+proc drive {cell net_name loads} {
+  global block
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$cell findITerm X] connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  return $net
+}
+
+proc port_point {name} {
+  global block
+  set box [[lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0] getBox]
+  set core [$block getCoreArea]
+  list [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20000)}] \
+    [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 3000)}]
+}
+
+# Split items into two halves of equal count across the longer side of
+# their box; each item is a list whose first element is its point.
+proc halves {items} {
+  set xs [lmap item $items {lindex $item 0 0}]
+  set ys [lmap item $items {lindex $item 0 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$wide >= $tall ? 0 : 1}]
+  set sorted [lsort -integer -index [list 0 $axis] $items]
+  set half [expr {[llength $sorted] / 2}]
+  list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
+
+# groups of equal count by recursive halving
+proc groups {items count} {
+  set parts [list $items]
+  while {[llength $parts] < $count} {
+    set next {}
+    foreach part $parts {
+      if {[llength $part] < 2} {
+        lappend next $part
+        continue
+      }
+      lappend next {*}[halves $part]
+    }
+    if {[llength $next] == [llength $parts]} break
+    set parts $next
+  }
+  return $parts
+}
+
+# Geographic clusters of items by k-means on Manhattan distance, seeded by
+# the centres of equal groups, so that the result needs no random seed and
+# no cluster stretches across the die to reach its share of outlying sinks.
+proc clusters {items count} {
+  set centers [lmap part [groups $items $count] {centroid [lmap item $part {lindex $item 0}]}]
+  for {set round 0} {$round < 40} {incr round} {
+    set members [lrepeat [llength $centers] {}]
+    foreach item $items {
+      set point [lindex $item 0]
+      set nearest 0
+      set near Inf
+      set index 0
+      foreach center $centers {
+        set d [distance $point $center]
+        if {$d < $near} {
+          set near $d
+          set nearest $index
+        }
+        incr index
+      }
+      lset members $nearest [linsert [lindex $members $nearest] end $item]
+    }
+    set members [lmap part $members {if {[llength $part]} {set part} else continue}]
+    set next [lmap part $members {centroid [lmap item $part {lindex $item 0}]}]
+    if {$next eq $centers} break
+    set centers $next
+  }
+  return $members
+}
+
+# Move each clock gate to the middle of its registers, so that the tree
+# behind it starts where they are.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set points [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {iterm_point $iterm} else continue}]
+  if {![llength $points]} continue
+  $inst setLocation {*}[free_point {*}[centroid $points]]
+  incr gates
+}
+puts "cts: $gates clock gates moved to the middle of their registers"
+
+# 1. Taps. Each is a dict: name, clock, point, input (the pin that the trunk
+# drives), output (the net of its leaves).
+set taps {}
+set leaf_nets {}
+set spares {}
+proc find_taps {clock cluster_count} {
+  global block taps leaf_nets trunk_buffer spares
+  set port_net [[$block findBTerm $clock] getNet]
+  set registers {}
+  set macro_pins {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match *dlclkp* [$master getName]]} {
+      set out [[$inst findITerm GCLK] getNet]
+      lappend taps [dict create name [$inst getName] clock $clock point [iterm_point $iterm] \
+        input $iterm output $out cell [$inst getName] kind gate]
+      lappend leaf_nets [$out getName]
+    } elseif {[$master isBlock]} {
+      dict lappend macro_pins [$inst getName] $iterm
+    } elseif {[string match spare_* [$inst getName]]} {
+      lappend spares $iterm
+    } else {
+      lappend registers [list [iterm_point $iterm] $iterm]
+    }
+  }
+  set index 0
+  dict for {name pins} $macro_pins {
+    set point [iterm_point [lindex $pins 0]]
+    set cell [add_cell $trunk_buffer clock_tap_${clock}_macro_$index $point]
+    set net [drive $cell clock_tap_${clock}_macro_$index $pins]
+    [$cell findITerm A] connect $port_net
+    lappend taps [dict create name [$cell getName] clock $clock point $point \
+      input [$cell findITerm A] output $net cell [$cell getName] kind macro]
+    incr index
+  }
+  set index 0
+  foreach members [clusters $registers $cluster_count] {
+    set point [centroid [lmap member $members {lindex $member 0}]]
+    set cell [add_cell $trunk_buffer clock_tap_${clock}_$index $point]
+    set net [drive $cell clock_tap_${clock}_$index [lmap member $members {lindex $member 1}]]
+    [$cell findITerm A] connect $port_net
+    lappend taps [dict create name [$cell getName] clock $clock point $point \
+      input [$cell findITerm A] output $net cell [$cell getName] kind registers]
+    lappend leaf_nets [$net getName]
+    puts [format "cts: %s tap %d at (%.1f, %.1f) um, %d registers" $clock $index \
+      [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]] [llength $members]]
+    incr index
+  }
+}
+find_taps clk $::env(CTS_TAPS)
+find_taps reg_clk 1
+
+# 2. Leaves under every tap and clock gate, from clock buffers, skew and slew
+# bounded. The tree is built on slow-corner estimates, and the slew at the
+# registers on the routed and extracted wires at the typical corner came out
+# about equal to the aim, so the aim lies under sign-off's typical-corner
+# limit.
+join_fields
+detailed_placement
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -max_sink_slew $::env(CTS_MAX_SLEW) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none
 
-# Give every gated clock that drives its registers straight from the gate a
-# buffer of its own, since the tree builder leaves small ones bare and
-# sign-off wants a built tree on each.
+# Give every gated clock that still drives registers straight from the gate
+# a buffer of its own, since sign-off wants a built tree on each.
 set bare 0
 foreach inst [$block getInsts] {
   if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
@@ -40,31 +290,454 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $bare gated clocks given a buffer of their own"
 
+# Spare flip-flops, whose inputs are tied, join the leaf net of the nearest
+# clock buffer that the tree builder placed, so that they stretch no tap.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match *clkbuf* [[$inst getMaster] getName]] || [string match clock_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net ne "NULL"} {
+    lappend leaves [list [iterm_point [$inst findITerm X]] $net]
+  }
+}
+set far 0
+foreach iterm $spares {
+  set point [iterm_point $iterm]
+  set near Inf
+  foreach leaf $leaves {
+    set d [distance $point [lindex $leaf 0]]
+    if {$d < $near} {
+      set near $d
+      set net [lindex $leaf 1]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+  set far [expr {max($far, $near)}]
+}
+puts [format "cts: %d spare flip-flops on the nearest leaf, the farthest %.1f um from its buffer" [llength $spares] [ord::dbu_to_microns $far]]
+join_fields
+detailed_placement
+estimate_parasitics -placement
+
+# sink pins under a net, through the tree's buffers and gates
+proc sinks_under {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set out {}
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+        set out [$other getNet]
+      }
+    }
+    if {$out eq ""} {
+      lappend found [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    } else {
+      lappend found {*}[sinks_under $out]
+    }
+  }
+  return $found
+}
+
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+# mean late arrival at a tap's sinks, from every fourth sink
+proc mean_arrival {tap} {
+  set pins [sinks_under [dict get $tap output]]
+  set values {}
+  for {set index 0} {$index < [llength $pins]} {incr index 4} {
+    lappend values [arrival [lindex $pins $index]]
+  }
+  expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}
+}
+
+# Drive a load from a point over repeaters no more than a segment apart,
+# along x first and then y. Returns the pin that the branch starts at, the
+# length of its first net and the model's delay from the start of that net
+# to the load.
+set trunk_nets {}
+set trunk_cells 0
+proc repeat_to {from load to name} {
+  global trunk_nets trunk_buffer segment trunk_cells
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set count [expr {max(0, int(ceil(double($length) / $segment)) - 1)}]
+  set step_um [ord::dbu_to_microns [expr {$length / ($count + 1)}]]
+  set delay 0.0
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set way [expr {$length * $index / ($count + 1)}]
+    set dx [expr {min($way, abs($x2 - $x1))}]
+    set x [expr {$x1 + ($x2 >= $x1 ? $dx : -$dx)}]
+    set dy [expr {$way - $dx}]
+    set y [expr {$y1 + ($y2 >= $y1 ? $dy : -$dy)}]
+    set cell [add_cell $trunk_buffer ${name}_repeater_$index [list $x $y]]
+    lappend trunk_nets [drive $cell ${name}_repeater_$index [list $load]]
+    set load [$cell findITerm A]
+    set delay [expr {$delay + [stage_delay $step_um 1]}]
+    incr trunk_cells
+  }
+  list $load $step_um $delay
+}
+
+# delay buffers ahead of a tap's input, kept per tap for the corrections
+set pads [dict create]
+proc add_pads {tap count} {
+  global pad_buffer trunk_nets pads block
+  set name [dict get $tap name]
+  set head [dict get $tap input]
+  if {[dict exists $pads $name]} {
+    set chain [dict get $pads $name]
+    if {[llength $chain]} {
+      set head [[lindex $chain 0] findITerm A]
+    }
+  } else {
+    set chain {}
+  }
+  set net [$head getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set serial [llength $chain]
+    set cell [add_cell $pad_buffer clock_pad_[string map {\\ {} [ _ ] _ . _} $name]_$serial [dict get $tap point]]
+    lappend trunk_nets [drive $cell [$cell getName] [list $head]]
+    [$cell findITerm A] connect $net
+    set head [$cell findITerm A]
+    set chain [linsert $chain 0 $cell]
+  }
+  dict set pads $name $chain
+}
+proc remove_pads {tap count} {
+  global pads trunk_nets
+  set name [dict get $tap name]
+  set chain [dict get $pads $name]
+  for {set index 0} {$index < $count && [llength $chain]} {incr index} {
+    set cell [lindex $chain 0]
+    set upstream [[$cell findITerm A] getNet]
+    set own [[$cell findITerm X] getNet]
+    set loads [lmap iterm [$own getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    [$cell findITerm A] disconnect
+    [$cell findITerm X] disconnect
+    foreach load $loads {
+      $load disconnect
+      $load connect $upstream
+    }
+    set trunk_nets [lsearch -all -inline -exact -not $trunk_nets $own]
+    odb::dbNet_destroy $own
+    odb::dbInst_destroy $cell
+    set chain [lrange $chain 1 end]
+  }
+  dict set pads $name $chain
+}
+
+# 3. The trunk of each clock, designed from the floorplan: a spine of
+# clkbuf_16 repeaters from the port to the middle of the south field, east
+# along it into the east field and north through that field, and from the
+# south field north through the gap between macro columns nearest the port
+# into the central channel, then west and east along the channel. Each tap
+# joins the spine point that reaches it first by the model, over repeaters
+# of its own; a point with more taps than free loads drives them through
+# hubs, each of up to three loads.
+proc region_box {name} {
+  global block
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    error "cts: no region $name"
+  }
+  set box [lindex [$region getBoundaries] 0]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# spine points, each {x y parent}; a line from a point to a target gets a
+# point at least every segment along it, x or y first
+proc spine_line {from to {first x}} {
+  global spine segment
+  lassign [lindex $spine $from] x1 y1
+  lassign $to x2 y2
+  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set count [expr {max(1, int(ceil(double($length) / $segment)))}]
+  set at $from
+  for {set index 1} {$index <= $count} {incr index} {
+    set way [expr {$length * $index / $count}]
+    if {$first eq "x"} {
+      set dx [expr {min($way, abs($x2 - $x1))}]
+      set dy [expr {$way - $dx}]
+    } else {
+      set dy [expr {min($way, abs($y2 - $y1))}]
+      set dx [expr {$way - $dy}]
+    }
+    lappend spine [list [expr {$x1 + ($x2 >= $x1 ? $dx : -$dx)}] [expr {$y1 + ($y2 >= $y1 ? $dy : -$dy)}] $at]
+    set at [expr {[llength $spine] - 1}]
+  }
+  return $at
+}
+
+proc clk_spine {mine} {
+  global block spine
+  # the channel between the two macro rows, and the gap between macro
+  # columns nearest the port
+  set bottoms [lsort -unique -integer [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {[$inst getBBox] yMin} else continue}]]
+  set lower_top 0
+  set upper_bottom Inf
+  set lower {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] == [lindex $bottoms 0]} {
+      set lower_top [expr {max($lower_top, [$box yMax])}]
+      lappend lower [list [$box xMin] [$box xMax]]
+    } else {
+      set upper_bottom [expr {min($upper_bottom, [$box yMin])}]
+    }
+  }
+  set channel_y [expr {($lower_top + $upper_bottom) / 2}]
+  lassign [lindex $spine 0] port_x
+  set lower [lsort -integer -index 0 $lower]
+  set gap_x [lindex $lower 0 0]
+  for {set index 1} {$index < [llength $lower]} {incr index} {
+    set x [expr {([lindex $lower [expr {$index - 1}] 1] + [lindex $lower $index 0]) / 2}]
+    if {abs($x - $port_x) < abs($gap_x - $port_x)} {
+      set gap_x $x
+    }
+  }
+  lassign [region_box south] south_x1 south_y1 south_x2 south_y2
+  lassign [region_box east] east_x1 east_y1 east_x2 east_y2
+  set south_y [expr {($south_y1 + $south_y2) / 2}]
+  set east_x [expr {($east_x1 + $east_x2) / 2}]
+
+  # the spine's ends follow the taps
+  set west_x Inf
+  set north_y 0
+  foreach tap $mine {
+    lassign [dict get $tap point] x y
+    if {$x >= $east_x1} {
+      set north_y [expr {max($north_y, $y)}]
+    } else {
+      set west_x [expr {min($west_x, $x)}]
+    }
+  }
+  set south [spine_line 0 [list $gap_x $south_y] y]
+  set east [spine_line $south [list $east_x $south_y]]
+  spine_line $east [list $east_x $north_y]
+  set junction [spine_line $south [list $gap_x $channel_y]]
+  spine_line $junction [list $west_x $channel_y]
+  spine_line $junction [list $east_x1 $channel_y]
+  puts [format "cts: clk spine over the south field at y %.1f, the east field at x %.1f, the channel at y %.1f from the gap at x %.1f um" \
+    [ord::dbu_to_microns $south_y] [ord::dbu_to_microns $east_x] [ord::dbu_to_microns $channel_y] [ord::dbu_to_microns $gap_x]]
+}
+
+# repeaters and the model's delay of a branch of a given length past its first net
+proc branch_delay {length} {
+  global segment
+  set count [expr {max(1, int(ceil(double($length) / $segment)))}]
+  expr {($count - 1) * [stage_delay [ord::dbu_to_microns [expr {$length / $count}]] 1]}
+}
+
+proc build_trunk {clock} {
+  global block taps trunk_nets trunk_buffer trunk_cells spine spares
+  set port_net [[$block findBTerm $clock] getNet]
+  set mine [lmap tap $taps {if {[dict get $tap clock] eq $clock} {set tap} else continue}]
+  set spine [list [concat [port_point $clock] -1]]
+  if {$clock eq "clk"} {
+    clk_spine $mine
+  }
+  set count [llength $spine]
+  set next [lrepeat $count {}]
+  for {set index 1} {$index < $count} {incr index} {
+    set parent [lindex $spine $index 2]
+    lset next $parent [linsert [lindex $next $parent] end $index]
+  }
+
+  # model arrival at each point's output: each point drives its next points
+  # and, on the estimate, 200 um of branches
+  set out [lrepeat $count 0.0]
+  for {set index 0} {$index < $count} {incr index} {
+    set parent [lindex $spine $index 2]
+    set wire [ord::microns_to_dbu 200]
+    foreach child [lindex $next $index] {
+      set wire [expr {$wire + [distance [lrange [lindex $spine $index] 0 1] [lrange [lindex $spine $child] 0 1]]}]
+    }
+    set base [expr {$parent < 0 ? 0.0 : [lindex $out $parent]}]
+    lset out $index [expr {$base + [stage_delay [ord::dbu_to_microns $wire] [expr {[llength [lindex $next $index]] + 1}]]}]
+  }
+
+  # Loads of the spine: each clock gate, whose tree is the longest, on a
+  # branch of its own; the other taps in groups of up to three under a hub
+  # at the group's middle, by k-means.
+  set items {}
+  set others {}
+  foreach tap $mine {
+    if {[dict get $tap kind] eq "gate"} {
+      lappend items [list [dict get $tap point] [dict get $tap input]]
+    } else {
+      lappend others [list [dict get $tap point] [dict get $tap input]]
+    }
+  }
+  set hubs 0
+  if {[llength $others]} {
+    foreach group [clusters $others [expr {([llength $others] + 2) / 3}]] {
+      if {[llength $group] == 1} {
+        lappend items [lindex $group 0]
+        continue
+      }
+      set at [centroid [lmap member $group {lindex $member 0}]]
+      set hub [add_cell $trunk_buffer clock_trunk_${clock}_hub_$hubs $at]
+      incr trunk_cells
+      set loads {}
+      set index 0
+      foreach member $group {
+        lassign $member point pin
+        lappend loads [lindex [repeat_to $at $pin $point clock_trunk_${clock}_hub_${hubs}_$index] 0]
+        incr index
+      }
+      lappend trunk_nets [drive $hub clock_trunk_${clock}_hub_$hubs $loads]
+      lappend items [list $at [$hub findITerm A]]
+      incr hubs
+    }
+  }
+
+  # Each load joins the point that reaches it first by the model, with a
+  # cost of 0.5 ns a millimetre on its own branch, so that of points on the
+  # way it takes the nearest. A point drives at most three loads, and the
+  # root only the spine; a load that finds every point within 0.6 ns of its
+  # best full takes its best.
+  set assigned [lrepeat $count {}]
+  set free [lrepeat $count 0]
+  for {set index [expr {$count > 1 ? 1 : 0}]} {$index < $count} {incr index} {
+    lset free $index [expr {max(0, 3 - [llength [lindex $next $index]])}]
+  }
+  foreach item $items {
+    set point [lindex $item 0]
+    set costs {}
+    for {set index 0} {$index < $count} {incr index} {
+      if {$index == 0 && $count > 1} continue
+      set length [distance $point [lrange [lindex $spine $index] 0 1]]
+      lappend costs [list $index [expr {[lindex $out $index] + [branch_delay $length] + 0.5e-6 * $length}]]
+    }
+    set costs [lsort -real -index 1 $costs]
+    set pick [lindex $costs 0 0]
+    foreach cost $costs {
+      set index [lindex $cost 0]
+      if {[lindex $cost 1] > [lindex $costs 0 1] + 0.6} break
+      if {[llength [lindex $assigned $index]] < [lindex $free $index]} {
+        set pick $index
+        break
+      }
+    }
+    lset assigned $pick [linsert [lindex $assigned $pick] end $item]
+  }
+
+  # cells: each point drives the next points and its loads, from the leaves up
+  set cells [lrepeat $count {}]
+  for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+    set point [lrange [lindex $spine $index] 0 1]
+    set name [expr {$index ? "clock_trunk_${clock}_$index" : "clock_trunk_${clock}_root"}]
+    set cell [add_cell $trunk_buffer $name $point]
+    incr trunk_cells
+    set loads [lmap child [lindex $next $index] {[lindex $cells $child] findITerm A}]
+    set serial 0
+    foreach item [lindex $assigned $index] {
+      lassign $item at pin
+      lappend loads [lindex [repeat_to $point $pin $at ${name}_branch_$serial] 0]
+      incr serial
+    }
+    lappend trunk_nets [drive $cell $name $loads]
+    lset cells $index $cell
+  }
+  [[lindex $cells 0] findITerm A] connect $port_net
+
+  puts [format "cts: %s trunk over %d taps, %d spine points, %d hubs, %d trunk cells so far, model arrival at the last point %.2f ns" \
+    $clock [llength $mine] $count $hubs $trunk_cells [tcl::mathfunc::max {*}$out]]
+}
+
+# the tap inputs hang on the port until their trunk is built
+foreach clock {clk reg_clk} {
+  build_trunk $clock
+}
+foreach clock {clk reg_clk} {
+  set loads [llength [lmap iterm [[[$block findBTerm $clock] getNet] getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]]
+  if {$loads != 1} {
+    error "cts: $clock drives $loads pins, expected its trunk's root alone"
+  }
+}
+
+# 5. Correct the delay buffers from the measured arrivals: the common time is
+# the latest arrival that a tap would have without its delay buffers.
+foreach round {1 2 3} {
+  join_fields
+  detailed_placement
+  estimate_parasitics -placement
+  foreach clock {clk reg_clk} {
+    set mine [lmap tap $taps {if {[dict get $tap clock] eq $clock} {set tap} else continue}]
+    set means [dict create]
+    set target 0.0
+    foreach tap $mine {
+      set name [dict get $tap name]
+      set mean [mean_arrival $tap]
+      dict set means $name $mean
+      if {![dict exists $pads $name]} {
+        dict set pads $name {}
+      }
+      set bare [expr {$mean - $pad_delay * [llength [dict get $pads $name]]}]
+      set target [expr {max($target, $bare)}]
+    }
+    set added 0
+    set removed 0
+    set spread {}
+    foreach tap $mine {
+      set name [dict get $tap name]
+      set change [expr {int(round(($target - [dict get $means $name]) / $pad_delay))}]
+      lappend spread [dict get $means $name]
+      if {$change > 0} {
+        add_pads $tap $change
+        incr added $change
+      } elseif {$change < 0} {
+        remove_pads $tap [expr {-$change}]
+        incr removed [expr {-$change}]
+      }
+    }
+    puts [format "cts: %s round %d, tap means %.3f to %.3f ns, common time %.3f ns, %d delay buffers added, %d removed" \
+      $clock $round [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target $added $removed]
+  }
+}
+
+# Give the trunk double width and spacing on met3 and met4, and keep its
+# cells from later repairs.
+create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]] || [string match clock_tap_* [$inst getName]] \
+    || [string match clock_pad_* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+    incr kept
+  }
+}
+puts "cts: $kept trunk, tap and delay cells kept from repair"
+
 # legalize the tree
-source $::env(FLOW_DIR)/padding.tcl
 join_fields
 detailed_placement
 check_placement
 
-# report skew, latency, and each macro's clock pins against its bank's write stage
+# report each tap's arrivals, the skew and latency
 estimate_parasitics -placement
 report_clock_skew -digits 3
-report_clock_latency -digits 3
-proc late_arrival {pin} {
-  with_output_to_variable text { report_arrival -digits 4 $pin }
-  regexp {\(clk \^\) r [-\d.]+:([-\d.]+)} $text -> late
-  return $late
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set name [$inst getName]
-  regexp {^(g_bank\\\[\d+\\\])} $name -> bank
-  set arrivals [lmap pin [get_pins -quiet "$bank.u_bank.write_data*/CLK"] {late_arrival $pin}]
-  set mean [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / max(1, [llength $arrivals])}]
-  foreach clock_pin {clk0 clk1} {
-    puts [format "cts: %s/%s at %.3f ns, its bank's write stage at %.3f ns" \
-      [string map {\\ {}} $name] $clock_pin [late_arrival [get_pins $name/$clock_pin]] $mean]
-  }
+foreach tap $taps {
+  set pins [sinks_under [dict get $tap output]]
+  set values [lsort -real [lmap pin $pins {arrival $pin}]]
+  puts [format "cts: %s, %d sinks, %d delay buffers, late arrival %.3f to %.3f ns, mean %.3f ns" \
+    [dict get $tap name] [llength $pins] [llength [dict get $pads [dict get $tap name]]] \
+    [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]]
 }
 
 write_db $::env(STAGE_OUT).odb

@@ -196,9 +196,6 @@ if {[llength [dict keys $units]] != 2} {
   error "stitch: scan flip-flops on clocks [dict keys $units], expected clk and reg_clk"
 }
 
-# give each input port a buffer of its own before its logic
-buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
-
 set port_buffer [$db findMaster $::env(PORT_BUFFER)]
 proc pin_box {bterm} {
   foreach bpin [$bterm getBPins] {
