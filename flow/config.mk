@@ -191,6 +191,14 @@ export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0
 export ECO_SLEW_MARGIN = 5
+# Leaves aimed at 0.13 ns on slow-corner estimates come out up to 163 ps at the
+# typical corner once routed (run 63), over the closure's aim of 140 ps: the
+# routed ECO gives each clock buffer that drives a register pin slower than
+# 0.20 ns at the slow corner on the extracted wires its stronger twin. The
+# slow corner's edges are about 1.7 times the typical corner's, so 0.20 ns
+# stands for about 120 ps there.
+export ECO_CLOCK_SLEW = 0.20
+export ECO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 
 # kit-update ECO: a larger slew margin than the flow's routed repair, since sign-off's
 # extraction with the updated rules read 7 enable pins 2 ps over after a margin of 5%

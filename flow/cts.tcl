@@ -107,10 +107,14 @@ proc add_cell {master name point} {
   return $inst
 }
 
-# a new clock net from a cell's output to the given input pins
+# A new clock net from a cell's output to the given input pins. Its name
+# must differ from every instance's: in a SPEF, NET:NODE of a net named as an
+# instance reads as that instance's pin, and the net's wires are dropped
+# (sign-off's timer saw none on the first trunk and timed it 0.3 ns a stage
+# fast).
 proc drive {cell net_name loads} {
   global block
-  set net [odb::dbNet_create $block $net_name]
+  set net [odb::dbNet_create $block ${net_name}_net]
   $net setSigType CLOCK
   [$cell findITerm X] connect $net
   foreach load $loads {
@@ -206,9 +210,9 @@ puts "cts: $gates clock gates moved to the middle of their registers"
 # drives), output (the net of its leaves).
 set taps {}
 set leaf_nets {}
-set spares {}
 proc find_taps {clock cluster_count} {
-  global block taps leaf_nets trunk_buffer spares
+  global block taps leaf_nets trunk_buffer
+  set spares {}
   set port_net [[$block findBTerm $clock] getNet]
   set registers {}
   set macro_pins {}
@@ -239,8 +243,16 @@ proc find_taps {clock cluster_count} {
       input [$cell findITerm A] output $net cell [$cell getName] kind macro]
     incr index
   }
+  # Spare flip-flops, whose inputs are tied and which lie on a grid over the
+  # whole core, get taps of their own, about four to a tap, so that they
+  # stretch no register tap's tree.
+  set groups [clusters $registers $cluster_count]
+  set spare_items [lmap iterm $spares {list [iterm_point $iterm] $iterm}]
+  if {[llength $spare_items]} {
+    lappend groups {*}[clusters $spare_items [expr {([llength $spare_items] + 3) / 4}]]
+  }
   set index 0
-  foreach members [clusters $registers $cluster_count] {
+  foreach members $groups {
     set point [centroid [lmap member $members {lindex $member 0}]]
     set cell [add_cell $trunk_buffer clock_tap_${clock}_$index $point]
     set net [drive $cell clock_tap_${clock}_$index [lmap member $members {lindex $member 1}]]
@@ -290,32 +302,6 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $bare gated clocks given a buffer of their own"
 
-# Spare flip-flops, whose inputs are tied, join the leaf net of the nearest
-# clock buffer that the tree builder placed, so that they stretch no tap.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match *clkbuf* [[$inst getMaster] getName]] || [string match clock_* [$inst getName]]} continue
-  set net [[$inst findITerm X] getNet]
-  if {$net ne "NULL"} {
-    lappend leaves [list [iterm_point [$inst findITerm X]] $net]
-  }
-}
-set far 0
-foreach iterm $spares {
-  set point [iterm_point $iterm]
-  set near Inf
-  foreach leaf $leaves {
-    set d [distance $point [lindex $leaf 0]]
-    if {$d < $near} {
-      set near $d
-      set net [lindex $leaf 1]
-    }
-  }
-  $iterm disconnect
-  $iterm connect $net
-  set far [expr {max($far, $near)}]
-}
-puts [format "cts: %d spare flip-flops on the nearest leaf, the farthest %.1f um from its buffer" [llength $spares] [ord::dbu_to_microns $far]]
 join_fields
 detailed_placement
 estimate_parasitics -placement
@@ -540,8 +526,41 @@ proc branch_delay {length} {
   expr {($count - 1) * [stage_delay [ord::dbu_to_microns [expr {$length / $count}]] 1]}
 }
 
+# Drive items ({point pin}) from a point with at most free loads: each item
+# on a branch of its own while they fit, else the items split into free parts
+# by halving the largest, and each part of more than one under a hub at its
+# middle, which drives up to three loads the same way. Returns the loads.
+proc feed {point items free name} {
+  global trunk_buffer trunk_cells trunk_nets
+  if {[llength $items] <= $free} {
+    set parts [lmap item $items {list $item}]
+  } else {
+    set parts [list $items]
+    while {[llength $parts] < $free} {
+      set parts [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts]
+      set parts [concat [halves [lindex $parts 0]] [lrange $parts 1 end]]
+    }
+  }
+  set loads {}
+  set serial 0
+  foreach part $parts {
+    if {[llength $part] == 1} {
+      lassign [lindex $part 0] at pin
+    } else {
+      set at [centroid [lmap item $part {lindex $item 0}]]
+      set hub [add_cell $trunk_buffer ${name}_${serial}_hub $at]
+      incr trunk_cells
+      lappend trunk_nets [drive $hub [$hub getName] [feed $at $part 3 ${name}_${serial}_hub]]
+      set pin [$hub findITerm A]
+    }
+    lappend loads [lindex [repeat_to $point $pin $at ${name}_$serial] 0]
+    incr serial
+  }
+  return $loads
+}
+
 proc build_trunk {clock} {
-  global block taps trunk_nets trunk_buffer trunk_cells spine spares
+  global block taps trunk_nets trunk_buffer trunk_cells spine
   set port_net [[$block findBTerm $clock] getNet]
   set mine [lmap tap $taps {if {[dict get $tap clock] eq $clock} {set tap} else continue}]
   set spine [list [concat [port_point $clock] -1]]
@@ -606,8 +625,9 @@ proc build_trunk {clock} {
   # Each load joins the point that reaches it first by the model, with a
   # cost of 0.5 ns a millimetre on its own branch, so that of points on the
   # way it takes the nearest. A point drives at most three loads, and the
-  # root only the spine; a load that finds every point within 0.6 ns of its
-  # best full takes its best.
+  # root only the spine; a load that finds every point within 0.25 ns of its
+  # best full joins its best, and a point with more loads than it can drive
+  # drives them over hubs.
   set assigned [lrepeat $count {}]
   set free [lrepeat $count 0]
   for {set index [expr {$count > 1 ? 1 : 0}]} {$index < $count} {incr index} {
@@ -625,7 +645,7 @@ proc build_trunk {clock} {
     set pick [lindex $costs 0 0]
     foreach cost $costs {
       set index [lindex $cost 0]
-      if {[lindex $cost 1] > [lindex $costs 0 1] + 0.6} break
+      if {[lindex $cost 1] > [lindex $costs 0 1] + 0.25} break
       if {[llength [lindex $assigned $index]] < [lindex $free $index]} {
         set pick $index
         break
@@ -642,12 +662,7 @@ proc build_trunk {clock} {
     set cell [add_cell $trunk_buffer $name $point]
     incr trunk_cells
     set loads [lmap child [lindex $next $index] {[lindex $cells $child] findITerm A}]
-    set serial 0
-    foreach item [lindex $assigned $index] {
-      lassign $item at pin
-      lappend loads [lindex [repeat_to $point $pin $at ${name}_branch_$serial] 0]
-      incr serial
-    }
+    lappend loads {*}[feed $point [lindex $assigned $index] [expr {max(1, [lindex $free $index])}] ${name}_branch]
     lappend trunk_nets [drive $cell $name $loads]
     lset cells $index $cell
   }
@@ -736,7 +751,7 @@ foreach tap $taps {
   set pins [sinks_under [dict get $tap output]]
   set values [lsort -real [lmap pin $pins {arrival $pin}]]
   puts [format "cts: %s, %d sinks, %d delay buffers, late arrival %.3f to %.3f ns, mean %.3f ns" \
-    [dict get $tap name] [llength $pins] [llength [dict get $pads [dict get $tap name]]] \
+    [dict get $tap name] [llength $pins] [expr {[dict exists $pads [dict get $tap name]] ? [llength [dict get $pads [dict get $tap name]]] : 0}] \
     [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]]
 }
 

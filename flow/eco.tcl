@@ -13,6 +13,20 @@ slack_line eco "routed"
 
 # Repair slew, load, setup and hold on the routed wires, then reroute what changed
 global_route -start_incremental
+
+# Give each clock buffer that drives a register pin whose edge is slower than
+# the aim its stronger twin.
+set stronger [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
+set upsized 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} continue
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstDriverInst]
+  if {$driver eq "NULL" || ![string match *clkbuf* [[$driver getMaster] getName]]} continue
+  if {[$driver getMaster] eq $stronger} continue
+  $driver swapMaster $stronger
+  incr upsized
+}
+puts "eco: $upsized clock buffers made stronger"
 repair_design_all -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
