@@ -112,8 +112,8 @@ next steps are stages of 0.25 ns on the trunk (shorter segments or a
 second ``clkbuf_16`` where a node drives four loads), vote bank registers
 kept near their gate, and a build of the whole flow with the trunk to see
 its effect on hold buffers and slew. The second version, with the port
-stage, is ``08_closure_trunk.patch``, the difference from commit c69770b,
-which ``git apply`` puts back.
+stage, was kept as a patch at commit 770db76 and has since been replaced by
+the trunk of ``09_clock_trunk.rst``.
 
 Port buffers in a stage of their own
 ------------------------------------
@@ -132,9 +132,8 @@ The stage buffered 73 inputs and 91 outputs, 43 of the inputs with the
 delay cell. Its first version left a buffer 323 um from its pin, because
 the fields along the east and west edges are exclusive regions and
 legalization pushed the new cells out of them; joining each new cell to
-the field that holds its pin brought the farthest to 16.7 um. The stage
-and the trunk stand together in ``08_closure_trunk.patch``, not on main,
-since the flow was not run past the tree with them.
+the field that holds its pin brought the farthest to 16.7 um. The stage is
+in the flow since commit 2e6984a (``09_clock_trunk.rst``).
 
 Run 56: sign-off of the committed flow
 --------------------------------------

@@ -564,6 +564,87 @@ and macros.
      - not run
      - not run
      - not read
+   * - 58
+     - 09_clock_trunk
+     - GDS, flow's figures
+     - +0.711
+     - 0
+     - +0.077
+     - 113%, 1.9%, 99
+     - 0 (router)
+     - not read
+   * - 59
+     - 09_clock_trunk
+     - clock tree, stopped
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - 60
+     - 09_clock_trunk
+     - clock tree, stopped
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - 61
+     - 09_clock_trunk
+     - sign-off slack, clocks
+     - +0.801
+     - 0
+     - -0.142
+     - 113%, 2.1%, 99
+     - 0 (router)
+     - not read
+   * - 62
+     - 09_clock_trunk
+     - sign-off slack, clocks
+     - +1.197
+     - 0
+     - +0.015
+     - 114%, 2.5%, 222
+     - 0 (router)
+     - not read
+   * - 63
+     - 09_clock_trunk
+     - sign-off slack, clocks
+     - +1.271
+     - 0
+     - +0.065
+     - 113%, 2.1%, 99
+     - 0 (router)
+     - not read
+   * - 64 to 66
+     - 09_clock_trunk
+     - clock tree, stopped
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - 67
+     - 09_clock_trunk
+     - sign-off slack, clocks
+     - +1.227
+     - 0
+     - +0.074
+     - 113%, 2.1%, 99
+     - 0 (router)
+     - not read
+   * - 68
+     - 09_clock_trunk
+     - sign-off slack, clocks
+     - +1.167
+     - 0
+     - +0.070
+     - 114%, 2.5%, 120
+     - 0 (router)
+     - not read
 
 Runs 1 to 11 are the field studies of ``01_fields.rst`` and
 ``02_tracks.rst``; run 8 also stands for a variant with the fit engines in
@@ -578,7 +659,12 @@ flow; runs 52 to 54 came after it and were not kept. Run 56 rebuilt the
 same layout from a clean checkout of commit c69770b, with the ECO's count
 of moved cells, and ``signoff.csv`` holds its figures. Runs 55 and 57 tried
 a designed clock trunk and stopped at the tree stage
-(``07_constraints.rst`` records the exceptions of run 51).
+(``07_constraints.rst`` records the exceptions of run 51). Run 58 rebuilt
+the committed flow on a new machine; its figures are the flow's own. Runs 59
+to 68 put the designed trunk and the port stage into the flow; in runs 61 to
+68 only sign-off's slack, clocks and electrical checks ran, and DRC gives the
+router's own count. Run 62 is the port stage on the stock tree, and run 68
+the committed flow with placement seed 2 in place of 1.
 
 Pictures
 --------
