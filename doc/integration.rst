@@ -5,9 +5,11 @@ The sector-collector ASIC carries four Kasos-TPG blocks, one per chamber
 station. Each is a hard block of 2715.84 x 1705.44 um with its own clock
 trees, power grid, scan chains and eight SRAM macros, and you place it as one
 macro at the chip level. This page gives what you need to place, feed, clock,
-time and test it. Every figure names the run that made it. Run 51, in the
-Layout runs record, is the last sign-off of the frozen layout and its
-kit-update ECO.
+time and test it. Every figure names the run that made it. Run 69, in the
+Layout runs record, is the release run of release 1.0, commit 1ff06a5:
+``make signoff`` from a clean checkout, which built the frozen layout and its
+kit-update ECO and signed both off, followed in the same build folder by
+``make handoff``.
 
 Hand-off views
 --------------
@@ -49,10 +51,10 @@ at the slow corner, against a reference register named in each
 Outline and pins
 ----------------
 
-The die is 2715.84 x 1705.44 um with a core of 2695.60 x 1683.68 um (run 51).
+The die is 2715.84 x 1705.44 um with a core of 2695.60 x 1683.68 um (run 69).
 Hits enter on the west edge, stubs leave on the east edge, and the register
 port, clocks, resets and test pins are on the south edge. Coordinates below
-are pin centres from the frozen DEF of run 51, and the ECO keeps them.
+are pin centres from the frozen DEF of run 69, and the ECO keeps them.
 
 .. list-table::
    :header-rows: 1
@@ -96,21 +98,34 @@ straps, so the top level must not route over the block below met5. On met5 the
 block holds only its power straps, and the rest of met5 over the block belongs
 to the chip. The abstract marks every such shape as an obstruction.
 
-Every input port other than the clocks drives one buffer, and in the
-signed-off layouts the outputs are driven by a buffer that repair put there,
-not by a flow step of its own. The timing models give the
-capacitance and the limits of each pin. The block
-was signed off with ``sky130_fd_sc_hd__buf_4`` driving each input and 10 fF
-on each output.
+Every input and output port other than the two clocks has a ``buf_2`` at its
+pin, which a flow stage of its own places in the field beside the pin and
+keeps from later repair. Behind each ``hit_`` and ``scan_in`` input a
+``dlymetal6s4s_1`` hold cell follows the buffer. In run 69 the farthest port
+buffer stands 16.7 um from its pin, and hold repair put three more cells
+between ``rst_n`` and its buffer, so that ``rst_n`` drives a
+``clkdlybuf4s50_1``. Each clock pin drives the ``clkbuf_16`` at the root of
+its trunk. The timing models give the capacitance and the limits of each
+pin. The block was signed off with ``sky130_fd_sc_hd__buf_4`` driving each
+input and 10 fF on each output.
 
 Clocks
 ------
 
 ``clk`` runs at 80.16 MHz (12.475 ns) and ``reg_clk`` at 20 MHz or slower,
 asynchronous to ``clk``. Each has its own tree inside the block, built mainly
-from ``clkbuf_8`` and ``clkbuf_16``, with a long insertion delay. Balance the
-chip's tree so that the chip registers that talk to the block see about the
-same delay, because the port budgets count from the block's registers.
+from ``clkbuf_8`` and ``clkbuf_16``. The trunk of ``clk`` is designed from the
+floorplan: a spine of ``clkbuf_16`` repeaters runs from the pin into the south
+field, east along it into the east field and north through that field, and
+from the south field through a gap between the macro columns into the central
+channel. The clock gates, a buffer over each macro's clock pins and taps over
+clusters of registers and of spare flip-flops join the spine, the tree builder
+grows the leaves under them, and delay buffers ahead of each tap bring every
+tap to the arrival of the slowest, a vote bank's gated tree in run 69.
+``reg_clk`` has one tap, driven from its pin. The insertion delay is therefore
+long. Balance the chip's tree so that the chip registers that talk to the
+block see about the same delay, because the port budgets count from the
+block's registers.
 
 .. list-table:: Clock insertion delay at the registers in ns, rising edge, without derates
    :header-rows: 1
@@ -121,55 +136,74 @@ same delay, because the port budgets count from the block's registers.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``, frozen, mean
-     - run 51 clock report
-     - 6.838
-     - 3.750
-     - 2.476
+     - run 69 clock report
+     - 5.472
+     - 3.033
+     - 2.020
    * - ``clk``, frozen, least to largest
-     - run 51 clock report
-     - 6.373 to 7.476
-     - 3.493 to 4.102
-     - 2.316 to 2.701
+     - run 69 clock report
+     - 5.120 to 5.899
+     - 2.838 to 3.264
+     - 1.897 to 2.165
    * - ``reg_clk``, frozen, mean
-     - run 51 clock report
-     - 1.816
-     - 1.009
-     - 0.674
+     - run 69 clock report
+     - 2.320
+     - 1.302
+     - 0.878
    * - ``reg_clk``, frozen, least to largest
-     - run 51 clock report
-     - 1.655 to 1.925
-     - 0.919 to 1.080
-     - 0.614 to 0.726
+     - run 69 clock report
+     - 2.246 to 2.376
+     - 1.257 to 1.332
+     - 0.845 to 0.899
    * - ``clk``, ECO, mean
-     - run 51 ECO sign-off
-     - 6.992
-     - 3.838
-     - 2.531
+     - run 69 ECO sign-off
+     - 5.614
+     - 3.111
+     - 2.071
+   * - ``clk``, ECO, least to largest
+     - run 69 ECO sign-off
+     - 5.216 to 6.088
+     - 2.890 to 3.367
+     - 1.932 to 2.234
    * - ``reg_clk``, ECO, mean
-     - run 51 ECO sign-off
-     - 1.884
-     - 1.047
-     - 0.699
+     - run 69 ECO sign-off
+     - 2.384
+     - 1.339
+     - 0.902
+   * - ``reg_clk``, ECO, least to largest
+     - run 69 ECO sign-off
+     - 2.308 to 2.447
+     - 1.292 to 1.375
+     - 0.868 to 0.926
 
 The ``clk`` figures cover 9,029 registers, the 36 spare flip-flops among them,
-and ``reg_clk`` has 73. The 16 clock pins of the SRAM macros are not counted
-and arrive at 6.379 to 6.869 ns at ss (run 51). These figures change with
-every new clock tree, so take them from the clock report of the layout you
+and ``reg_clk`` has 73. The 16 clock pins of the SRAM macros are not counted.
+In the frozen layout they arrive at 5.084 to 5.607 ns at ss (run 69 clock
+report). Their arrival in the ECO was not reported, since the clock report
+covers the frozen layout only, and the ECO's rows above are sign-off's
+arrivals at the register clock pins. These figures change with every new
+clock tree, so take them from the clock report or sign-off of the layout you
 integrate.
 
 Port timing
 -----------
 
 The constraints give each port a delay against the clock arrival at a
-reference register whose arrival lies within 0.02 ns of the mean in the table
-above at every corner (run 51, frozen layout). Counted from the clock edge at
-the block's own clock pin, an input must therefore be valid by the mean
-insertion delay plus its input delay, and must not change before the mean
-insertion delay. An output is valid by the mean insertion delay plus the
-period less its output delay, and does not change before the mean insertion
-delay.
+reference register, which they pick near the mean arrival when the hand-off
+reads them at the slow corner. In the functional constraints of run 69's
+frozen layout the references are ``u_selector.eligible[2]$_DFFE_PP_`` for
+``clk`` and ``u_reg_port.held_wdata[10]$_DFFE_PP_`` for ``reg_clk``, and by
+sign-off's arrivals both lie within 0.02 ns of the means in the table above
+at every corner. The ECO's constraints keep the ``reg_clk`` reference and use
+``g_bank[1].u_bank.written_mask[90]$_DFFE_PP0P_`` for ``clk``, which lies
+within 0.02 ns of the ECO's mean at ss and ff and 0.036 ns after it at tt.
+Counted from the clock edge at the block's own clock pin, an input must
+therefore be valid by the mean insertion delay plus its input delay, and must
+not change before the mean insertion delay. An output is valid by the mean
+insertion delay plus the period less its output delay, and does not change
+before the mean insertion delay.
 
-.. list-table:: Functional mode, ns after the clock edge at the block's clock pin, frozen layout of run 51
+.. list-table:: Functional mode, ns after the clock edge at the block's clock pin, frozen layout of run 69
    :header-rows: 1
 
    * - Ports
@@ -181,68 +215,73 @@ delay.
    * - ``hit_*``
      - ``clk``
      - input delay 5.0 max, 0.0 min
-     - valid by 11.84, held to 6.84
-     - valid by 8.75, held to 3.75
-     - valid by 7.48, held to 2.48
+     - valid by 10.47, held to 5.47
+     - valid by 8.03, held to 3.03
+     - valid by 7.02, held to 2.02
    * - ``stub_*``
      - ``clk``
      - output delay 6.2 max, 0.0 min
-     - valid by 13.11, held to 6.84
-     - valid by 10.03, held to 3.75
-     - valid by 8.75, held to 2.48
+     - valid by 11.75, held to 5.47
+     - valid by 9.31, held to 3.03
+     - valid by 8.30, held to 2.02
    * - ``rst_n``, ``scan_in[0:7]``
      - ``clk``
      - input delay 4.99 max (40%), 0.0 min
-     - valid by 11.83, held to 6.84
-     - valid by 8.74, held to 3.75
-     - valid by 7.47, held to 2.48
+     - valid by 10.46, held to 5.47
+     - valid by 8.02, held to 3.03
+     - valid by 7.01, held to 2.02
    * - ``scan_out[0:7]``
      - ``clk``
      - output delay 4.99 max (40%), 0.0 min
-     - valid by 14.32, held to 6.84
-     - valid by 11.24, held to 3.75
-     - valid by 9.96, held to 2.48
+     - valid by 12.96, held to 5.47
+     - valid by 10.52, held to 3.03
+     - valid by 9.51, held to 2.02
    * - ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - input delay 22.0 max, 0.0 min
-     - valid by 23.82, held to 1.82
-     - valid by 23.01, held to 1.01
-     - valid by 22.67, held to 0.67
+     - valid by 24.32, held to 2.32
+     - valid by 23.30, held to 1.30
+     - valid by 22.88, held to 0.88
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - output delay 22.0 max, 0.0 min
-     - valid by 29.82, held to 1.82
-     - valid by 29.01, held to 1.01
-     - valid by 28.67, held to 0.67
+     - valid by 30.32, held to 2.32
+     - valid by 29.30, held to 1.30
+     - valid by 28.88, held to 0.88
    * - ``scan_in[8]``
      - ``reg_clk``
      - input delay 20.0 max (40%), 0.0 min
-     - valid by 21.82, held to 1.82
-     - valid by 21.01, held to 1.01
-     - valid by 20.67, held to 0.67
+     - valid by 22.32, held to 2.32
+     - valid by 21.30, held to 1.30
+     - valid by 20.88, held to 0.88
    * - ``scan_out[8]``
      - ``reg_clk``
      - output delay 20.0 max (40%), 0.0 min
-     - valid by 31.82, held to 1.82
-     - valid by 31.01, held to 1.01
-     - valid by 30.67, held to 0.67
+     - valid by 32.32, held to 2.32
+     - valid by 31.30, held to 1.30
+     - valid by 30.88, held to 0.88
 
 "Valid by" for an input counts from the edge that launches it at the chip, and
 for an output from the edge that launches it in the block. "Held to" counts
 from the next edge. For the ECO's views every time moves by the difference of
-the ECO's mean, up to 0.16 ns later. ``test_mode`` and ``scan_en`` are static
+the ECO's mean, up to 0.14 ns later. ``test_mode`` and ``scan_en`` are static
 in both modes and are not timed. In scan shift both clocks run at 50 ns, and
 every ``clk`` port gets 20 ns (40%) of it, so ``scan_in[0:7]`` must be valid
-by 26.84 ns and ``scan_out[0:7]`` is valid by 36.84 ns at ss (run 51).
+by 25.47 ns and ``scan_out[0:7]`` is valid by 35.47 ns at ss (run 69, frozen
+layout).
 
 The budgets are what the block was signed off against, with the clock
 uncertainty of 0.37 ns (setup) and 0.05 ns (hold) on ``clk`` and 1.5 ns and
 0.05 ns on ``reg_clk``, and a derate of 5% on cells and wires. The timing
-models give the block's real windows, which are wider. At ss the ECO's model
-asks a ``hit_data`` bit to be valid 3.88 ns after the capturing edge at the
-pin and held to 4.82 ns after it, and drives a ``stub_data`` bit 7.85 to
-7.90 ns after the edge with no load beyond the pin (the hand-off of run 51's
-layouts).
+models give the block's real windows, which are wider. At ss and with no
+slew at the clock or the pin, the ECO's model asks ``hit_data[0]`` to be
+valid 3.17 ns after the capturing edge at the pin and held to 4.34 ns after
+it, and the whole ``hit_data`` bus to be valid 2.29 ns after the edge and
+held to 4.36 ns. It drives ``stub_data[0]`` 6.98 to 7.10 ns after the edge
+with no load beyond the pin, and the whole ``stub_data`` bus 6.59 to 7.33 ns
+(the hand-off of run 69's layouts). The hand-off's logs warn that the models
+leave out path exceptions given with ``-through`` or ``-to``, so that a model
+may be tighter than the block.
 
 Power
 -----
@@ -293,21 +332,21 @@ drop was not analysed with fewer.
      - Power
      - ``VDD``
      - ``VSS``
-   * - frozen, run 51
-     - 148 mW
-     - 1.28% (23.1 mV)
-     - 1.24% (22.3 mV)
-   * - ECO, run 51
-     - 149 mW
-     - 1.29% (23.1 mV)
-     - 1.24% (22.4 mV)
+   * - frozen, run 69
+     - 154 mW
+     - 1.29% (23.2 mV)
+     - 1.27% (22.8 mV)
+   * - ECO, run 69
+     - 155 mW
+     - 1.29% (23.3 mV)
+     - 1.27% (22.9 mV)
 
 The power is that of the testbench's workload, in which the macros' share
-(105 mW in run 51) rests on the 10 mW figure of the limits, so the drop is an
+(105 mW in run 69) rests on the 10 mW figure of the limits, so the drop is an
 estimate. The limit of 3% per rail holds for the whole path from the chip's
 supply to the block's cells, and the drops add. The ECO takes 1.29% of it, so
-the chip's grid may drop at most 1.71% (30.8 mV) from its supply to the
-ends of the block's straps while it delivers about 83 mA (149 mW at 1.80 V).
+the chip's grid may drop at most 1.71% (30.7 mV) from its supply to the
+ends of the block's straps while it delivers about 86 mA (155 mW at 1.80 V).
 
 Resets
 ------
@@ -341,7 +380,7 @@ The layout flow stitches nine chains by location. Chains 0 to 7 hold the
 to ``scan_out[i]``. No chain mixes clocks, so no lockup latch is needed. The
 36 spare flip-flops are in no chain.
 
-.. list-table:: Chain lengths, run 51
+.. list-table:: Chain lengths, run 69
    :header-rows: 1
 
    * - Chain
@@ -379,10 +418,10 @@ comment that ``flow/mark_sram_arcs.py`` adds. A port with such paths would
 have its pin and arcs marked "SRAM estimate".
 
 Inside the block the paths into and out of the macros rest on the view. At tt
-and ff the block's worst setup path leaves a macro (the hand-off of run 51's
-layouts).
+and ff the block's worst setup path leaves a macro, in both layouts (the
+hand-off of run 69's layouts).
 
-.. list-table:: Worst slack in ns of the paths at the macros, ECO, the hand-off of run 51's layouts
+.. list-table:: Worst slack in ns of the paths at the macros, ECO, the hand-off of run 69's layouts
    :header-rows: 1
 
    * - Paths
@@ -390,21 +429,21 @@ layouts).
      - tt_025C_1v80
      - ff_n40C_1v95
    * - into the macros, setup
-     - 8.170
-     - 9.938
-     - 10.675
+     - 8.700
+     - 10.232
+     - 10.871
    * - into the macros, hold
-     - 0.609
-     - 0.274
-     - 0.182
+     - 0.679
+     - 0.356
+     - 0.202
    * - out of the macros, setup
-     - 3.139
-     - 4.320
-     - 4.716
+     - 2.743
+     - 4.096
+     - 4.568
    * - out of the macros, hold
-     - 6.192
-     - 6.336
-     - 6.402
+     - 6.339
+     - 6.443
+     - 6.496
 
 The power and the IR drop rest on the 10 mW figure for each macro, not on a
 view.

@@ -239,3 +239,85 @@ field at 113%, 2.1% of the die above 100%. Run 51 read 93 edges by 99 tracks.
 The cause is unchanged: the register file's densely wired multiplexers in
 the south field. Detailed routing closes with no violation. Only the report
 was read, not a congestion picture. The figure stays in ``signoff/pending``.
+
+Run 69: release 1.0
+-------------------
+
+``make signoff`` from a clean checkout of commit 1ff06a5, with an empty
+build folder, took 86 minutes on 8 threads (CI ran beside it for its first
+8 minutes) and ended::
+
+    SIGNOFF PASS kasos_tpg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS kasos_tpg-kit_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    check_banned: PASS, no banned cell
+    own checks: 6 passed, 0 failed
+
+Its frozen layout equals run 67's in every figure read. ``runs/signoff.csv``
+holds its figures, recorded with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 56, frozen
+     - Run 69, frozen
+     - Run 56, ECO
+     - Run 69, ECO
+   * - setup at ss
+     - +0.977 ns
+     - +1.227 ns
+     - +0.622 ns
+     - +1.092 ns
+   * - hold at ff
+     - +0.082 ns
+     - +0.074 ns
+     - +0.079 ns
+     - +0.094 ns
+   * - clock-pin slew at tt
+     - 149.4 ps
+     - 125.2 ps
+     - 129.6 ps
+     - 131.0 ps
+   * - mean insertion at ss
+     - 6.84 ns
+     - 5.47 ns
+     - 6.99 ns
+     - 5.61 ns
+   * - clock skew
+     - 1.10 ns
+     - 0.78 ns
+     - 1.24 ns
+     - 0.87 ns
+   * - functional port registers from the mean
+     - 0.50 ns
+     - 0.28 ns
+     - 0.53 ns
+     - 0.33 ns
+   * - placed cells
+     - 43,714
+     - 44,217
+     - 43,888
+     - 44,405
+   * - power on the workload
+     - 148 mW
+     - 154 mW
+     - 149 mW
+     - 155 mW
+   * - IR drop
+     - 1.28%
+     - 1.29%
+     - 1.29%
+     - 1.29%
+   * - ECO's changed share (sign-off's count)
+     -
+     -
+     - 4.59%
+     - 4.29%
+
+The power rose by 6 mW. Sign-off puts the clock's share at 27.1 mW in run
+69, the trunk's 585 delay buffers included; run 56's clock share was not
+read, so how much of the rise is the trunk's is not known. The hold at ff kept its margin, but the
+hold buffers rose from 1,161 to 1,739: 1,441 came from the hold repair on
+the global routes (9 endpoints under its 0.05 ns margin, the worst left at
++0.110 ns), and 778 of the pins they drive are scan inputs, whose shift
+paths see the skew between neighbouring flip-flops on different leaves.

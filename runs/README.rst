@@ -645,6 +645,24 @@ and macros.
      - 114%, 2.5%, 120
      - 0 (router)
      - not read
+   * - 69
+     - 09_clock_trunk
+     - sign-off, release 1.0
+     - +1.227
+     - 0
+     - +0.074
+     - 113%, 2.1%, 99
+     - 0
+     - 48%
+   * - 69 ECO
+     - 09_clock_trunk
+     - sign-off, release 1.0
+     - +1.092
+     - 0
+     - +0.094
+     - as run 69
+     - 0
+     - 48%
 
 Runs 1 to 11 are the field studies of ``01_fields.rst`` and
 ``02_tracks.rst``; run 8 also stands for a variant with the fit engines in
@@ -664,7 +682,9 @@ the committed flow on a new machine; its figures are the flow's own. Runs 59
 to 68 put the designed trunk and the port stage into the flow; in runs 61 to
 68 only sign-off's slack, clocks and electrical checks ran, and DRC gives the
 router's own count. Run 62 is the port stage on the stock tree, and run 68
-the committed flow with placement seed 2 in place of 1.
+the committed flow with placement seed 2 in place of 1. Run 69 is ``make
+signoff`` from a clean checkout of commit 1ff06a5, release 1.0, and
+``signoff.csv`` holds its figures.
 
 Pictures
 --------
