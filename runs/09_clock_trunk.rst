@@ -321,3 +321,12 @@ hold buffers rose from 1,161 to 1,739: 1,441 came from the hold repair on
 the global routes (9 endpoints under its 0.05 ns margin, the worst left at
 +0.110 ns), and 778 of the pins they drive are scan inputs, whose shift
 paths see the skew between neighbouring flip-flops on different leaves.
+
+In the same build folder, signoff run --release on each configuration
+(--out folders of their own, 37m11.571s and 39m44.936s) ended::
+
+    SIGNOFF PASS kasos_tpg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kasos_tpg-kit_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed in both (18 items for the frozen layout, 19 for the ECO), which
+compares the run's main figures with signoff.csv.

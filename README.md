@@ -17,7 +17,10 @@ frozen layout (`signoff/kasos_tpg.toml`, 29 checks passed) and for its
 kit-update ECO (`signoff/kasos_tpg_kit_eco.toml`, 30 checks passed),
 and the project's six own checks passed. Its figures are in
 [runs/signoff.csv](runs/signoff.csv), recorded with `--record`, and in the
-table below.
+table below. `signoff run --release` on the same build then gave SIGNOFF
+PASS for both configurations: 30 checks for the frozen layout and 31 for the
+ECO, the `record` check among them, which compares each run with
+`runs/signoff.csv` (run 69, 37m11.571s and 39m44.936s).
 
 ## Targets and results
 
@@ -100,7 +103,7 @@ through the nine chains of the frozen and the ECO netlists, the comparison of
 every macro, pin, row and the outline of the ECO with the frozen DEF, the
 count of banned cells in the ECO's netlist (none), the four-state simulation
 and the clock report. `make handoff` wrote every view of both layouts from
-run 69's build. CI (`.ci/run` with an empty HOME) passed its six steps on a
+run 69's build, and `signoff run --release` passed on both configurations. CI (`.ci/run` with an empty HOME) passed its six steps on a
 clean clone of commit 1ff06a5 in 8 minutes.
 
 RTL freeze is declared at commit 99bf702. Synthesis of that RTL measured
