@@ -21,3 +21,8 @@ LAYOUT_RUN_WIDE = laypnr -threads $(ROUTE_THREADS) -no_splash -exit
 
 # GDS merge of the final DEF with the cells' layouts, in KLayout
 GDS_RUN = klayout -zz -r flow/gds.py
+
+# Hold repair pads only the ends that miss its margin. By default it also pads
+# ends that meet the margin narrowly, which put 1,441 buffers on the global
+# routes for 9 ends under the margin (run 69).
+export HOLD_REPAIR_ARGS = -hold_missed_only
