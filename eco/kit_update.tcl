@@ -77,7 +77,7 @@ puts "kit_eco: $upsized clock buffers made stronger"
 # repair slew, load, setup and hold on the wires extracted with the updated rules
 repair_design_all -slew_margin $::env(KIT_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 repair_design_all -slew_margin $::env(KIT_ECO_SLEW_MARGIN)
 
 # Legalize and route what a round changed against the cells noted before it.

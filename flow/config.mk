@@ -185,11 +185,11 @@ export DRT_TIME_LIMIT = 5400
 export DRT_SEED = 1
 
 # routed ECO: timing on wires extracted with the kit's largest rules, as sign-off's slow corner,
-# with no hold margin, since one of 0.05 ns put 54 buffers into a crowded corner (run 17), and
-# a small slew margin, since without one 13 scan enable pins came out 2 ps over (run 29)
+# a hold margin of 0.03 ns, which the repair pads only where a path misses it, and a small
+# slew margin, since without one 13 scan enable pins came out 2 ps over (run 29)
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ECO_SETUP_MARGIN = 0.05
-export ECO_HOLD_MARGIN = 0
+export ECO_HOLD_MARGIN = 0.03
 export ECO_SLEW_MARGIN = 5
 # Leaves aimed at 0.13 ns on slow-corner estimates come out up to 163 ps at the
 # typical corner once routed (run 63), over the closure's aim of 140 ps: the

@@ -29,7 +29,7 @@ foreach pin [all_registers -clock_pins] {
 puts "eco: $upsized clock buffers made stronger"
 repair_design_all -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 repair_design_all -slew_margin $::env(ECO_SLEW_MARGIN)
 join_fields
 detailed_placement

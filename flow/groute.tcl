@@ -24,7 +24,7 @@ repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 global_route -start_incremental
 repair_design_all
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 repair_design_all
 join_fields
 detailed_placement
