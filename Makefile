@@ -167,8 +167,9 @@ $(LAYOUT)/5_fields.odb: $(STAMPS)/fields.hash
 place: $(PLACED).odb
 
 $(STAMPS)/place.hash: $(LAYOUT)/5_fields.odb FORCE
-	$(call stamp,$(LAYOUT)/5_fields.odb $(SDC_FILES) flow/place.tcl flow/open.tcl,\
-	$(DRIVER_CELL) $(PLACE_DENSITY) $(PLACE_SEED) $(PAD_UNITS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS))
+	$(call stamp,$(LAYOUT)/5_fields.odb $(SDC_FILES) flow/place.tcl flow/enable_tree.tcl flow/clusters.tcl flow/open.tcl,\
+	$(DRIVER_CELL) $(PLACE_DENSITY) $(PLACE_SEED) $(PAD_UNITS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) \
+	$(SCAN_ENABLE_LEAF) $(SCAN_ENABLE_LOADS) $(SCAN_ENABLE_SPAN) $(SCAN_ENABLE_BRANCH) $(SCAN_ENABLE_FANOUT) $(SCAN_ENABLE_SEGMENT))
 
 $(PLACED).odb: $(STAMPS)/place.hash
 	$(call layout_stage,flow/place.tcl,$(PLACED),$(LAYOUT)/5_fields)

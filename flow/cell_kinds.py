@@ -27,6 +27,7 @@ ADDED = [
     ("port buffers", "name", re.compile(r"^(input\d+|output\d+|scan_in_buffer_\d+|port_buffer_\w+)$")),
     ("port hold cells", "name", re.compile(r"^port_hold_\w+$")),
     ("SRAM pin drivers", "name", re.compile(r"^pin_driver_\d+$")),
+    ("scan enable tree", "name", re.compile(r"^scan_enable_(\d+_\d+|repeater_\d+)$")),
     ("repair buffers", "name", re.compile(r"^(load_slew|rebuffer|split|wire|max_cap|max_length|fanout)\d+$")),
     ("logic rebuilt by repair", "name", re.compile(r"^(remap|clone)\d+$")),
     ("antenna repair cells", "name", re.compile(r"^(antbuf|antload)\d+$")),

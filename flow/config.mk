@@ -97,6 +97,16 @@ export PLACE_DENSITY = 0.55
 export PLACE_SEED = 1
 export PAD_UNITS = ^(u_regfile\.|g_bank)
 
+# scan enable tree: leaf buffers over geographic clusters of at most this many
+# pins no wider than the span (um), stronger buffers above them each driving at
+# most the fanout, and repeaters wherever a branch runs longer than the segment (um)
+export SCAN_ENABLE_LEAF = sky130_fd_sc_hd__buf_12
+export SCAN_ENABLE_LOADS = 48
+export SCAN_ENABLE_SPAN = 150
+export SCAN_ENABLE_BRANCH = sky130_fd_sc_hd__buf_16
+export SCAN_ENABLE_FANOUT = 6
+export SCAN_ENABLE_SEGMENT = 400
+
 # scan chains: eight on clk, one on reg_clk, stitched in bands of five rows
 export SCAN_CLK_CHAINS = 8
 export SCAN_BAND = 13.6

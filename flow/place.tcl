@@ -126,7 +126,12 @@ set padded [lmap inst [$block getInsts] {expr {[regexp $::env(PAD_UNITS) [$inst 
 set_placement_padding -instances [get_cells $padded] -left 1 -right 1
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
-# buffer and size for slew, load and fanout, scan enable included
+# Give scan_en a planned buffer tree before repair, which had built one of
+# 977 small buffers, 15 levels deep, piecemeal over the placement and global
+# routing stages.
+source $::env(FLOW_DIR)/enable_tree.tcl
+
+# buffer and size for slew, load and fanout
 estimate_parasitics -placement
 repair_design
 

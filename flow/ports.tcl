@@ -111,6 +111,13 @@ foreach cell $cells {
   set_dont_touch [$cell getName]
 }
 
+# keep the scan enable tree's top cell from repair, now that its input is behind the pin's buffer
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    set_dont_touch [$inst getName]
+  }
+}
+
 # report how far legalization took a buffer from its pin
 set farthest 0
 foreach bterm [$block getBTerms] {
