@@ -32,6 +32,7 @@ export PIN_PLAN = $(LAYOUT)/pin_plan.tcl
 export EQUIV_BUDGET = 1800
 export DONT_USE_CELLS = $(DONT_USE_KIT) $(DONT_USE_UPDATE)
 PLACED = $(LAYOUT)/6_place
+GATED = $(LAYOUT)/6_gates
 STITCHED = $(LAYOUT)/7_stitch
 PORTED = $(LAYOUT)/7_ports
 export SCAN_CHAINS = $(LAYOUT)/scan_chains.txt
@@ -198,14 +199,23 @@ check-place: report picture
 	python3 tests/check_floorplan.py --def $(PLACED).def --lib $(LIB_SLOW) --lib $(SRAM_LIB) --lef $(SC_LEF) --lef $(SRAM_LEF) \
 	  --netlist $(SYNTH_NETLIST) | tee $(REPORTS)/check_floorplan.txt
 
-# scan chains stitched by location, chain order in scan_chains.txt
+# a copy of each clock gate beside every cluster of its registers
+gates: $(GATED).odb
+
+$(STAMPS)/gates.hash: $(PLACED).odb FORCE
+	$(call stamp,$(PLACED).odb flow/gates.tcl flow/clusters.tcl flow/open.tcl,$(GATE_SPLIT_SIZE) $(GATE_SPLIT_SPREAD) $(MACRO_HALO))
+
+$(GATED).odb: $(STAMPS)/gates.hash
+	$(call route_stage,flow/gates.tcl,$(GATED),$(PLACED))
+
+# scan chains stitched by location, chain order in scan_chains_stitched.txt
 stitch: $(STITCHED).odb
 
-$(STAMPS)/stitch.hash: $(PLACED).odb FORCE
-	$(call stamp,$(PLACED).odb flow/stitch.tcl flow/open.tcl,$(SCAN_CLK_CHAINS) $(SCAN_BAND) $(PORT_BUFFER))
+$(STAMPS)/stitch.hash: $(GATED).odb FORCE
+	$(call stamp,$(GATED).odb flow/stitch.tcl flow/open.tcl,$(SCAN_CLK_CHAINS) $(SCAN_BAND) $(PORT_BUFFER))
 
 $(STITCHED).odb: $(STAMPS)/stitch.hash
-	$(call route_stage,flow/stitch.tcl,$(STITCHED),$(PLACED))
+	$(call route_stage,flow/stitch.tcl,$(STITCHED),$(GATED))
 
 # a buffer at every port's pin, and a delay cell behind the inputs whose hold
 # is budgeted from zero
@@ -230,8 +240,8 @@ $(LAYOUT)/8_spares.odb: $(STAMPS)/spares.hash
 cts: $(LAYOUT)/9_cts.odb
 
 $(STAMPS)/cts.hash: $(LAYOUT)/8_spares.odb FORCE
-	$(call stamp,$(LAYOUT)/8_spares.odb $(SDC_FILES) flow/cts.tcl flow/padding.tcl flow/open.tcl,\
-	$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_TRUNK_LAYERS) $(CTS_TAPS) $(CTS_TRUNK_SEGMENT) $(CTS_TRUNK_ALPHA) $(CTS_TRUNK_FANOUT) $(MACRO_HALO) $(DONT_USE_LAYOUT))
+	$(call stamp,$(LAYOUT)/8_spares.odb $(SDC_FILES) flow/cts.tcl flow/clusters.tcl flow/padding.tcl flow/open.tcl,\
+	$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_TRUNK_LAYERS) $(CTS_TAPS) $(CTS_TRUNK_SEGMENT) $(CTS_TRUNK_FANOUT) $(CTS_HUB_FANOUT) $(MACRO_HALO) $(DONT_USE_LAYOUT))
 
 $(LAYOUT)/9_cts.odb: $(STAMPS)/cts.hash
 	$(call route_stage,flow/cts.tcl,$(LAYOUT)/9_cts,$(LAYOUT)/8_spares)

@@ -21,6 +21,7 @@ ADDED = [
     ("antenna diodes", "master", re.compile(r"__(fakediode|diode)_")),
     ("spares", "name", re.compile(r"^spare_")),
     ("clock-gate buffers", "name", re.compile(r"_clock_buffer$")),
+    ("clock-gate copies", "name", re.compile(r"^u_cell_copy_\d+$")),
     ("clock tree", "name", re.compile(r"^(clkbuf_(leaf_)?\d+_|clock_trunk_|clock_tap_)")),
     ("clock delay buffers", "name", re.compile(r"^clock_pad_")),
     ("hold buffers", "name", re.compile(r"^hold\d+$")),

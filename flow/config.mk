@@ -107,6 +107,12 @@ export SCAN_ENABLE_BRANCH = sky130_fd_sc_hd__buf_16
 export SCAN_ENABLE_FANOUT = 6
 export SCAN_ENABLE_SEGMENT = 400
 
+# clock gates: a copy beside each cluster of about this many registers, and
+# clusters split further while their registers lie farther than this (um)
+# from their middle on average
+export GATE_SPLIT_SIZE = 60
+export GATE_SPLIT_SPREAD = 60
+
 # scan chains: eight on clk, one on reg_clk, stitched in bands of five rows
 export SCAN_CLK_CHAINS = 8
 export SCAN_BAND = 13.6
@@ -164,12 +170,13 @@ export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUFFER_DISTANCE = 400
 export CTS_TRUNK_LAYERS = met3-met4
-# trunk: register taps over geographic clusters, a Prim-Dijkstra tree over
-# them, the gates and the macros, repeaters at least every segment (um)
+# trunk: a spine from the port with repeaters at least every segment (um),
+# each spine point driving at most the trunk fanout, and the taps grouped
+# under hubs of up to the hub fanout
 export CTS_TAPS = 24
-export CTS_TRUNK_SEGMENT = 500
-export CTS_TRUNK_ALPHA = 0.9
+export CTS_TRUNK_SEGMENT = 900
 export CTS_TRUNK_FANOUT = 3
+export CTS_HUB_FANOUT = 4
 
 # post-tree repair: the kit update's added wire capacitance at the slow corner, and its
 # largest factor on every wire for the check of the routed layout

@@ -1,23 +1,8 @@
 # Kasos-TPG clock tree
-#
-# Each clock port gets a trunk that this script designs from the placed
-# sinks, and the tree builder adds only the leaves under the trunk's taps:
-#  1. taps: every clock gate, moved to the middle of its registers; a buffer
-#     over each macro's clock pins; and a buffer over each geographic cluster
-#     of the port's other registers (k-means, seeded by recursive halving)
-#  2. the leaves under every tap, by the tree builder
-#  3. each tap's latency, from its input to the mean arrival at its sinks
-#  4. the trunk: a Prim-Dijkstra tree from the port over the taps, which keeps
-#     each tap's path near its shortest while sharing wire, with a clkbuf_16
-#     at each branching tap and repeaters at least every CTS_TRUNK_SEGMENT um
-#  5. delay buffers at each tap's input, so that the sinks of every tap are
-#     reached together: first from a delay model, then corrected twice from
-#     the measured arrivals
-# The trunk's nets get a rule of double width and spacing on met3 and met4,
-# and its cells are kept from later repairs.
 
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/padding.tcl
+source $::env(FLOW_DIR)/clusters.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -26,7 +11,8 @@ set_dont_use $::env(DONT_USE_LAYOUT)
 set trunk_buffer [$db findMaster $::env(CTS_ROOT_BUFFER)]
 set pad_buffer [$db findMaster $::env(CTS_LEAF_BUFFER)]
 set segment [ord::microns_to_dbu $::env(CTS_TRUNK_SEGMENT)]
-set halo [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 10}]]
+set fanout $::env(CTS_TRUNK_FANOUT)
+set hub_fanout $::env(CTS_HUB_FANOUT)
 
 # Delay model of a trunk stage at the slow corner, from the kit's clkbuf_16
 # tables: about 0.19 ns unloaded and 1.15 ns per pF, with the clock wire's
@@ -38,73 +24,6 @@ set pad_delay 0.2
 proc stage_delay {wire_um loads} {
   global wire_pf_per_um input_pf
   expr {0.19 + 1.15 * ($wire_um * $wire_pf_per_um + $loads * $input_pf)}
-}
-
-# macro boxes with their halo, where no trunk cell may stand
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
-
-# the nearest point outside every macro
-proc free_point {x y} {
-  global macro_boxes
-  foreach box $macro_boxes {
-    lassign $box x1 y1 x2 y2
-    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
-      set moves [list [list [expr {$x - $x1}] [expr {$x1 - 1}] $y] [list [expr {$x2 - $x}] [expr {$x2 + 1}] $y] \
-        [list [expr {$y - $y1}] $x [expr {$y1 - 1}]] [list [expr {$y2 - $y}] $x [expr {$y2 + 1}]]]
-      lassign [lindex [lsort -integer -index 0 $moves] 0] -> x y
-    }
-  }
-  list $x $y
-}
-
-proc iterm_point {iterm} {
-  set box [[$iterm getInst] getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
-proc centroid {points} {
-  set sx 0.0
-  set sy 0.0
-  foreach point $points {
-    lassign $point x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  set count [llength $points]
-  list [expr {round($sx / $count)}] [expr {round($sy / $count)}]
-}
-
-# Put a new cell at a point outside the macros, and into the field whose
-# region holds that point, since the fields are exclusive regions and would
-# push it away from its loads.
-proc add_cell {master name point} {
-  global block
-  set inst [odb::dbInst_create $block $master $name]
-  lassign [free_point {*}$point] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} continue
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        return $inst
-      }
-    }
-  }
-  return $inst
 }
 
 # A new clock net from a cell's output to the given input pins. Its name
@@ -132,67 +51,6 @@ proc port_point {name} {
     [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 3000)}]
 }
 
-# Split items into two halves of equal count across the longer side of
-# their box; each item is a list whose first element is its point.
-proc halves {items} {
-  set xs [lmap item $items {lindex $item 0 0}]
-  set ys [lmap item $items {lindex $item 0 1}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$wide >= $tall ? 0 : 1}]
-  set sorted [lsort -integer -index [list 0 $axis] $items]
-  set half [expr {[llength $sorted] / 2}]
-  list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
-}
-
-# groups of equal count by recursive halving
-proc groups {items count} {
-  set parts [list $items]
-  while {[llength $parts] < $count} {
-    set next {}
-    foreach part $parts {
-      if {[llength $part] < 2} {
-        lappend next $part
-        continue
-      }
-      lappend next {*}[halves $part]
-    }
-    if {[llength $next] == [llength $parts]} break
-    set parts $next
-  }
-  return $parts
-}
-
-# Geographic clusters of items by k-means on Manhattan distance, seeded by
-# the centres of equal groups, so that the result needs no random seed and
-# no cluster stretches across the die to reach its share of outlying sinks.
-proc clusters {items count} {
-  set centers [lmap part [groups $items $count] {centroid [lmap item $part {lindex $item 0}]}]
-  for {set round 0} {$round < 40} {incr round} {
-    set members [lrepeat [llength $centers] {}]
-    foreach item $items {
-      set point [lindex $item 0]
-      set nearest 0
-      set near Inf
-      set index 0
-      foreach center $centers {
-        set d [distance $point $center]
-        if {$d < $near} {
-          set near $d
-          set nearest $index
-        }
-        incr index
-      }
-      lset members $nearest [linsert [lindex $members $nearest] end $item]
-    }
-    set members [lmap part $members {if {[llength $part]} {set part} else continue}]
-    set next [lmap part $members {centroid [lmap item $part {lindex $item 0}]}]
-    if {$next eq $centers} break
-    set centers $next
-  }
-  return $members
-}
-
 # Move each clock gate to the middle of its registers, so that the tree
 # behind it starts where they are.
 set gates 0
@@ -206,7 +64,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gates clock gates moved to the middle of their registers"
 
-# 1. Taps. Each is a dict: name, clock, point, input (the pin that the trunk
+# Find the taps. Each is a dict: name, clock, point, input (the pin that the trunk
 # drives), output (the net of its leaves).
 set taps {}
 set leaf_nets {}
@@ -268,7 +126,7 @@ proc find_taps {clock cluster_count} {
 find_taps clk $::env(CTS_TAPS)
 find_taps reg_clk 1
 
-# 2. Leaves under every tap and clock gate, from clock buffers, skew and slew
+# Build the leaves under every tap and clock gate, from clock buffers, skew and slew
 # bounded. The tree is built on slow-corner estimates, and the slew at the
 # registers on the routed and extracted wires at the typical corner came out
 # about equal to the aim, so the aim lies under sign-off's typical-corner
@@ -422,7 +280,7 @@ proc remove_pads {tap count} {
   dict set pads $name $chain
 }
 
-# 3. The trunk of each clock, designed from the floorplan: a spine of
+# Design the trunk of each clock from the floorplan: a spine of
 # clkbuf_16 repeaters from the port to the middle of the south field, east
 # along it into the east field and north through that field, and from the
 # south field north through the gap between macro columns nearest the port
@@ -529,9 +387,9 @@ proc branch_delay {length} {
 # Drive items ({point pin}) from a point with at most free loads: each item
 # on a branch of its own while they fit, else the items split into free parts
 # by halving the largest, and each part of more than one under a hub at its
-# middle, which drives up to three loads the same way. Returns the loads.
+# middle, which drives up to the hub fanout the same way. Returns the loads.
 proc feed {point items free name} {
-  global trunk_buffer trunk_cells trunk_nets
+  global trunk_buffer trunk_cells trunk_nets hub_fanout
   if {[llength $items] <= $free} {
     set parts [lmap item $items {list $item}]
   } else {
@@ -550,7 +408,7 @@ proc feed {point items free name} {
       set at [centroid [lmap item $part {lindex $item 0}]]
       set hub [add_cell $trunk_buffer ${name}_${serial}_hub $at]
       incr trunk_cells
-      lappend trunk_nets [drive $hub [$hub getName] [feed $at $part 3 ${name}_${serial}_hub]]
+      lappend trunk_nets [drive $hub [$hub getName] [feed $at $part $hub_fanout ${name}_${serial}_hub]]
       set pin [$hub findITerm A]
     }
     lappend loads [lindex [repeat_to $point $pin $at ${name}_$serial] 0]
@@ -560,7 +418,7 @@ proc feed {point items free name} {
 }
 
 proc build_trunk {clock} {
-  global block taps trunk_nets trunk_buffer trunk_cells spine
+  global block taps trunk_nets trunk_buffer trunk_cells spine fanout hub_fanout
   set port_net [[$block findBTerm $clock] getNet]
   set mine [lmap tap $taps {if {[dict get $tap clock] eq $clock} {set tap} else continue}]
   set spine [list [concat [port_point $clock] -1]]
@@ -587,21 +445,13 @@ proc build_trunk {clock} {
     lset out $index [expr {$base + [stage_delay [ord::dbu_to_microns $wire] [expr {[llength [lindex $next $index]] + 1}]]}]
   }
 
-  # Loads of the spine: each clock gate, whose tree is the longest, on a
-  # branch of its own; the other taps in groups of up to three under a hub
-  # at the group's middle, by k-means.
+  # Group the taps by k-means, up to the hub fanout under a hub at each
+  # group's middle.
   set items {}
-  set others {}
-  foreach tap $mine {
-    if {[dict get $tap kind] eq "gate"} {
-      lappend items [list [dict get $tap point] [dict get $tap input]]
-    } else {
-      lappend others [list [dict get $tap point] [dict get $tap input]]
-    }
-  }
+  set others [lmap tap $mine {list [dict get $tap point] [dict get $tap input]}]
   set hubs 0
   if {[llength $others]} {
-    foreach group [clusters $others [expr {([llength $others] + 2) / 3}]] {
+    foreach group [clusters $others [expr {([llength $others] + $hub_fanout - 1) / $hub_fanout}]] {
       if {[llength $group] == 1} {
         lappend items [lindex $group 0]
         continue
@@ -624,14 +474,14 @@ proc build_trunk {clock} {
 
   # Each load joins the point that reaches it first by the model, with a
   # cost of 0.5 ns a millimetre on its own branch, so that of points on the
-  # way it takes the nearest. A point drives at most three loads, and the
+  # way it takes the nearest. A point drives at most the trunk's fanout, and the
   # root only the spine; a load that finds every point within 0.25 ns of its
   # best full joins its best, and a point with more loads than it can drive
   # drives them over hubs.
   set assigned [lrepeat $count {}]
   set free [lrepeat $count 0]
   for {set index [expr {$count > 1 ? 1 : 0}]} {$index < $count} {incr index} {
-    lset free $index [expr {max(0, 3 - [llength [lindex $next $index]])}]
+    lset free $index [expr {max(0, $fanout - [llength [lindex $next $index]])}]
   }
   foreach item $items {
     set point [lindex $item 0]
@@ -683,8 +533,85 @@ foreach clock {clk reg_clk} {
   }
 }
 
-# 5. Correct the delay buffers from the measured arrivals: the common time is
-# the latest arrival that a tap would have without its delay buffers.
+# delay buffers on the path from the port to a pin
+proc path_pads {pin} {
+  set count 0
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    if {[string match clock_pad_* [$driver getName]]} {
+      incr count
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $count
+}
+
+# least delay buffers that the taps under a tap input or trunk cell input need
+proc need_under {pin} {
+  global tap_need need_cache
+  set key [[$pin getInst] getName]
+  if {[dict exists $tap_need $key]} {
+    return [dict get $tap_need $key]
+  }
+  if {![dict exists $need_cache $key]} {
+    set output [[$pin getInst] findITerm X]
+    if {$output eq "NULL"} {
+      error "cts: [[$pin getInst] getName] is neither a tap nor a trunk cell"
+    }
+    set least Inf
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set least [expr {min($least, [need_under $load])}]
+      }
+    }
+    dict set need_cache $key $least
+  }
+  dict get $need_cache $key
+}
+
+# Put the delay buffers as near the root as the taps allow: each trunk cell
+# gets, ahead of its input, what all the taps under it need beyond what its
+# driver already has, so that taps share them.
+proc pad_down {net above} {
+  global pad_buffer trunk_nets tap_need
+  set shared 0
+  set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  foreach load $loads {
+    set inst [$load getInst]
+    set need [need_under $load]
+    if {$need eq "Inf"} continue
+    if {$need - $above > 40} {
+      error "cts: [$inst getName] would need [expr {$need - $above}] delay buffers"
+    }
+    if {[dict exists $tap_need [$inst getName]]} {
+      dict set tap_need [$inst getName] [expr {$need - $above}]
+      continue
+    }
+    set head $load
+    set upstream [$load getNet]
+    for {set index 0} {$index < $need - $above} {incr index} {
+      set cell [add_cell $pad_buffer clock_pad_[$inst getName]_$index [iterm_point $load]]
+      lappend trunk_nets [drive $cell [$cell getName] [list $head]]
+      [$cell findITerm A] connect $upstream
+      set head [$cell findITerm A]
+      incr shared
+    }
+    incr shared [pad_down [[$inst findITerm X] getNet] $need]
+  }
+  return $shared
+}
+
+# Give the taps their delay buffers from the measured arrivals. The common
+# time is the latest arrival that a tap would have without delay buffers.
+# The first round shares the buffers along the trunk; the later ones correct
+# each tap at its own input.
 foreach round {1 2 3} {
   join_fields
   detailed_placement
@@ -700,26 +627,36 @@ foreach round {1 2 3} {
       if {![dict exists $pads $name]} {
         dict set pads $name {}
       }
-      set bare [expr {$mean - $pad_delay * [llength [dict get $pads $name]]}]
+      set bare [expr {$mean - $pad_delay * [path_pads [dict get $tap input]]}]
       set target [expr {max($target, $bare)}]
     }
     set added 0
     set removed 0
+    set shared 0
     set spread {}
+    set tap_need [dict create]
     foreach tap $mine {
-      set name [dict get $tap name]
-      set change [expr {int(round(($target - [dict get $means $name]) / $pad_delay))}]
-      lappend spread [dict get $means $name]
+      set change [expr {int(round(($target - [dict get $means [dict get $tap name]]) / $pad_delay))}]
+      dict set tap_need [[[dict get $tap input] getInst] getName] $change
+      lappend spread [dict get $means [dict get $tap name]]
+    }
+    if {$round == 1} {
+      set need_cache [dict create]
+      set shared [pad_down [[$block findBTerm $clock] getNet] 0]
+    }
+    foreach tap $mine {
+      set change [dict get $tap_need [[[dict get $tap input] getInst] getName]]
       if {$change > 0} {
         add_pads $tap $change
         incr added $change
       } elseif {$change < 0} {
-        remove_pads $tap [expr {-$change}]
-        incr removed [expr {-$change}]
+        set taken [expr {min(-$change, [llength [dict get $pads [dict get $tap name]]])}]
+        remove_pads $tap $taken
+        incr removed $taken
       }
     }
-    puts [format "cts: %s round %d, tap means %.3f to %.3f ns, common time %.3f ns, %d delay buffers added, %d removed" \
-      $clock $round [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target $added $removed]
+    puts [format "cts: %s round %d, tap means %.3f to %.3f ns, common time %.3f ns, %d delay buffers shared on the trunk, %d added at taps, %d removed" \
+      $clock $round [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target $shared $added $removed]
   }
 }
 
@@ -751,7 +688,7 @@ foreach tap $taps {
   set pins [sinks_under [dict get $tap output]]
   set values [lsort -real [lmap pin $pins {arrival $pin}]]
   puts [format "cts: %s, %d sinks, %d delay buffers, late arrival %.3f to %.3f ns, mean %.3f ns" \
-    [dict get $tap name] [llength $pins] [expr {[dict exists $pads [dict get $tap name]] ? [llength [dict get $pads [dict get $tap name]]] : 0}] \
+    [dict get $tap name] [llength $pins] [path_pads [dict get $tap input]] \
     [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]]
 }
 
