@@ -35,6 +35,7 @@ PLACED = $(LAYOUT)/6_place
 GATED = $(LAYOUT)/6_gates
 STITCHED = $(LAYOUT)/7_stitch
 PORTED = $(LAYOUT)/7_ports
+CHAINED = $(LAYOUT)/9_chains
 export SCAN_CHAINS = $(LAYOUT)/scan_chains.txt
 export REPORT_DIR = $(REPORTS)
 export FINAL = $(LAYOUT)/final
@@ -70,7 +71,7 @@ endef
 
 .PHONY: all kit synth cells floorplan pins grid taps scan place report picture \
 	check-place equiv-place signoff-early versions clean FORCE \
-	fields stitch ports spares cts repair groute route eco fill final gds pictures signoff signoff-quick equiv-final kit-margin \
+	fields gates stitch ports spares cts chains repair groute route eco fill final gds pictures signoff signoff-quick equiv-final kit-margin \
 	kit-update kit-eco kit-eco-gds signoff-kit-eco handoff
 
 all: report
@@ -214,6 +215,7 @@ stitch: $(STITCHED).odb
 $(STAMPS)/stitch.hash: $(GATED).odb FORCE
 	$(call stamp,$(GATED).odb flow/stitch.tcl flow/open.tcl,$(SCAN_CLK_CHAINS) $(SCAN_BAND) $(PORT_BUFFER))
 
+$(STITCHED).odb: export SCAN_CHAINS = $(LAYOUT)/scan_chains_stitched.txt
 $(STITCHED).odb: $(STAMPS)/stitch.hash
 	$(call route_stage,flow/stitch.tcl,$(STITCHED),$(GATED))
 
@@ -246,15 +248,24 @@ $(STAMPS)/cts.hash: $(LAYOUT)/8_spares.odb FORCE
 $(LAYOUT)/9_cts.odb: $(STAMPS)/cts.hash
 	$(call route_stage,flow/cts.tcl,$(LAYOUT)/9_cts,$(LAYOUT)/8_spares)
 
+# scan chains reordered so that neighbours share a clock leaf
+chains: $(CHAINED).odb
+
+$(STAMPS)/chains.hash: $(LAYOUT)/9_cts.odb FORCE
+	$(call stamp,$(LAYOUT)/9_cts.odb flow/rechain.tcl flow/open.tcl,)
+
+$(CHAINED).odb: $(STAMPS)/chains.hash
+	$(call route_stage,flow/rechain.tcl,$(CHAINED),$(LAYOUT)/9_cts)
+
 # setup and hold repair on the built tree, both corners and both modes
 repair: $(LAYOUT)/10_repair.odb
 
-$(STAMPS)/repair.hash: $(LAYOUT)/9_cts.odb FORCE
-	$(call stamp,$(LAYOUT)/9_cts.odb $(SDC_FILES) flow/repair.tcl flow/scenes.tcl flow/padding.tcl,\
+$(STAMPS)/repair.hash: $(CHAINED).odb FORCE
+	$(call stamp,$(CHAINED).odb $(SDC_FILES) flow/repair.tcl flow/scenes.tcl flow/padding.tcl,\
 	$(RC_SCALE_SLOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TEST_PORTS) $(DONT_USE_LAYOUT))
 
 $(LAYOUT)/10_repair.odb: $(STAMPS)/repair.hash
-	$(call route_stage,flow/repair.tcl,$(LAYOUT)/10_repair,$(LAYOUT)/9_cts)
+	$(call route_stage,flow/repair.tcl,$(LAYOUT)/10_repair,$(CHAINED))
 
 # global route, repair on its parasitics, antenna repair
 groute: $(LAYOUT)/11_groute.odb

@@ -10,8 +10,8 @@ CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SIM_TIMEOUT = 1200
 CLOCK_TIMEOUT = 600
 
-# the final netlist, or the stitched placed one while there is none
-SCAN_NETLIST = $(or $(wildcard $(LAYOUT)/final.v),$(STITCHED).v)
+# the final netlist, or the reordered one after the tree while there is none
+SCAN_NETLIST = $(or $(wildcard $(LAYOUT)/final.v),$(CHAINED).v)
 FOURSTATE_NETLIST = $(SYNTH_NETLIST)
 FOURSTATE_FRAMES = 4
 # The database carries the flow's routing layers, which the estimate of a DEF lacks.
@@ -24,7 +24,7 @@ export CLOCK_RUN CLOCK_TIMEOUT CELL_LIB_DIR LAYOUT_ERRORS
 .PHONY: own-checks $(OWN_CHECKS)
 
 # scan shift through every chain, then out of shift and one register read
-scan-sim: stitch
+scan-sim: chains
 	bash tests/scan/scan_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(OWN_RESULTS)/scan
 
 # the same through the kit-update ECO's netlist, whose chains are the frozen layout's

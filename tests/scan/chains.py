@@ -9,8 +9,13 @@ CHAINS = 9
 CLK_CHAINS = 8
 
 INSTANCE = re.compile(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
-PIN = re.compile(r"\.(\w+)\s*\(")
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s(){},]+)?\s*\)")
+INPUT = re.compile(r"\s*input\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*$")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
+OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO", "Z"}
+BUFFER = re.compile(r"sky130_fd_sc_hd__((buf|clkbuf|bufbuf)_\d+|(clkdlybuf4s|dlymetal6s|dlygate)\w+)")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+")
+SHOWN = 3
 
 
 def plain(name):
@@ -20,19 +25,77 @@ def plain(name):
     return name.replace("\\", "").strip()
 
 
-def scan_flops(netlist):
-    """Names of the instances that have a scan data input."""
-    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", open(netlist).read(), flags=re.S)
-    flops = set()
-    instances = 0
-    for statement in text.split(";"):
-        match = INSTANCE.match(statement)
-        if not match or match.group(1) in KEYWORDS:
-            continue
-        instances += 1
-        if "SCD" in PIN.findall(match.group(3)):
-            flops.add(plain(match.group(2)))
-    return flops, instances
+def net_name(text):
+    """One spelling per net, keeping the escape only where it is needed."""
+    text = text.strip()
+    if text.startswith("\\") and re.fullmatch(r"[A-Za-z_][\w$]*", text[1:]):
+        return text[1:]
+    return text
+
+
+class Netlist:
+    """Cells, net drivers, input port bits and scan flip-flops of a flat netlist."""
+
+    def __init__(self, path):
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", open(path).read(), flags=re.S)
+        self.cells = {}
+        self.drivers = {}
+        self.shorted = set()
+        self.inputs = set()
+        self.flops = set()
+        for statement in text.split(";"):
+            declaration = INPUT.match(statement)
+            if declaration:
+                self.add_input(declaration)
+                continue
+            match = INSTANCE.match(statement)
+            if not match or match.group(1) in KEYWORDS:
+                continue
+            instance = plain(match.group(2))
+            pins = {pin: net_name(net) for pin, net in CONNECTION.findall(match.group(3))}
+            self.cells[instance] = (match.group(1), pins)
+            if "SCD" in pins:
+                self.flops.add(instance)
+            for pin, net in pins.items():
+                if pin in OUTPUTS and net:
+                    if net in self.drivers:
+                        self.shorted.add(net)
+                    self.drivers[net] = (instance, pin)
+
+    def add_input(self, declaration):
+        port = net_name(declaration.group(3))
+        if declaration.group(1) is None:
+            self.inputs.add(port)
+            return
+        low, high = sorted((int(declaration.group(1)), int(declaration.group(2))))
+        self.inputs.update(f"{port}[{bit}]" for bit in range(low, high + 1))
+
+    def source(self, net):
+        """Flip-flop or input port that drives the net through buffers only, the buffers passed,
+        and the reason when the path cannot be followed."""
+        buffers = 0
+        while buffers <= len(self.cells):
+            if not net:
+                return None, buffers, "is unconnected"
+            if "'" in net:
+                return None, buffers, f"is tied to {net}"
+            if net in self.shorted:
+                return None, buffers, f"reaches net {plain(net)}, which has more than one driver"
+            if net in self.inputs:
+                return net, buffers, None
+            if net not in self.drivers:
+                return None, buffers, f"reaches net {plain(net)}, which no cell output drives"
+            instance, pin = self.drivers[net]
+            cell, pins = self.cells[instance]
+            if instance in self.flops and pin == "Q":
+                return instance, buffers, None
+            if INVERTER.fullmatch(cell):
+                return None, buffers, f"passes through the inverter {instance} ({cell})"
+            if not BUFFER.fullmatch(cell):
+                return None, buffers, f"reaches {pin} of {instance} ({cell}), which is no buffer"
+            net = pins.get("A")
+            buffers += 1
+        return None, buffers, "runs in a loop of buffers"
 
 
 def read_chains(path):
@@ -62,6 +125,67 @@ def read_chains(path):
     return chains, problems
 
 
+def check_links(chains, netlist):
+    """Problems of the links from scan_in through every flip-flop to scan_out, and the buffers passed."""
+    problems = []
+    buffers = 0
+
+    # trace every scan data input and scan output back to its source
+    sinks = {f"SCD of {flop}": netlist.cells[flop][1]["SCD"] for flop in netlist.flops}
+    sinks.update({f"scan_out[{chain}]": f"scan_out[{chain}]" for chain in range(CHAINS)})
+    traced = {}
+    fed = {}
+    for sink, net in sinks.items():
+        source, passed, reason = netlist.source(net)
+        traced[sink] = (source, reason)
+        buffers += passed
+        if source:
+            fed.setdefault(source, []).append(sink)
+
+    # name the place of every flip-flop and port in the file
+    places = {}
+    for chain, names in chains.items():
+        places[f"scan_in[{chain}]"] = f"chain {chain}, scan_in[{chain}]"
+        for position, name in enumerate(names, 1):
+            places[name] = f"chain {chain}, flip-flop {position} ({name})"
+
+    # report sources that fork to two scan inputs
+    for source, reached in sorted(fed.items()):
+        if len(reached) > 1:
+            where = places.get(source, plain(source))
+            problems.append(f"{where} forks to {len(reached)} scan inputs: {', '.join(sorted(reached))}")
+
+    # compare each link with the file
+    for chain, names in sorted(chains.items()):
+        wrong = []
+        links = [(f"scan_in[{chain}]", names[0], 1)]
+        links += [(names[index], names[index + 1], index + 2) for index in range(len(names) - 1)]
+        links.append((names[-1], f"scan_out[{chain}]", len(names) + 1))
+        for before, after, position in links:
+            if after.startswith("scan_out["):
+                sink = after
+                where = f"chain {chain}, {after}"
+                pin = "the port"
+            elif after in netlist.flops:
+                sink = f"SCD of {after}"
+                where = f"chain {chain}, flip-flop {position} ({after})"
+                pin = "its SCD"
+            else:
+                continue
+            if not before.startswith("scan_in[") and before not in netlist.flops:
+                continue
+            source, reason = traced[sink]
+            if reason:
+                wrong.append(f"{where}: the path into {pin} {reason}")
+            elif source != before:
+                wrong.append(f"{where} is fed from {places.get(source, plain(source))},"
+                             f" but the file has {plain(before)} before it")
+        problems.extend(wrong[:SHOWN])
+        if len(wrong) > SHOWN:
+            problems.append(f"chain {chain}: {len(wrong) - SHOWN} more links differ from the file")
+    return problems, buffers
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chains", required=True)
@@ -73,7 +197,9 @@ def main():
     print(f"scan: chains from {args.chains}")
     chains, problems = read_chains(args.chains)
     print(f"scan: scan flip-flops of {args.netlist}")
-    flops, instances = scan_flops(args.netlist)
+    netlist = Netlist(args.netlist)
+    flops = netlist.flops
+    instances = len(netlist.cells)
     print(f"scan: {instances} instances, {len(flops)} scan flip-flops")
     if instances == 0:
         problems.append("the netlist holds no instance")
@@ -101,6 +227,13 @@ def main():
         problems.append(f"chains 0 to 7 hold {min(clk_lengths)} to {max(clk_lengths)} flip-flops,"
                         " not balanced within one")
 
+    # follow every link through buffers and delay cells
+    links = sum(len(names) + 1 for names in chains.values())
+    print(f"scan: following {links} links back from the scan inputs")
+    link_problems, buffers = check_links(chains, netlist)
+    problems += link_problems
+    print(f"scan: {buffers} buffers and delay cells on the scan paths")
+
     for problem in problems:
         print(f"scan: FAIL {problem}")
     if problems:
@@ -108,7 +241,8 @@ def main():
     with open(args.plusargs, "w") as out:
         for chain, names in sorted(chains.items()):
             out.write(f"+length{chain}={len(names)}\n")
-    print(f"scan: chain file agrees with the netlist, {len(seen)} flip-flops on {len(chains)} chains")
+    print(f"scan: chain file agrees with the netlist, {len(seen)} flip-flops on {len(chains)} chains,"
+          f" every link in order")
     return 0
 
 
