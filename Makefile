@@ -413,17 +413,23 @@ done
 endef
 
 # hand-off: frozen and ECO databases, GDS, abstract, timing models and SPEF of
-# each corner, netlists, constraints, and the record of the ECO's cell changes
+# each corner, netlists, constraints, scan chains, and the record of the ECO's
+# cell changes
 HANDOFF = $(BUILD)/handoff
+SHIFT_HOLDS = --hold test_mode=1 --hold rst_n=1 --hold reg_rst_n=1
 handoff: $(HANDOFF)/frozen/$(DESIGN).gds $(HANDOFF)/kit_eco/$(DESIGN).gds
 
-$(HANDOFF)/frozen/$(DESIGN).gds: $(FINAL).gds flow/handoff.tcl flow/mark_sram_arcs.py $(SDC_FILES)
+$(HANDOFF)/frozen/$(DESIGN).gds: $(FINAL).gds flow/handoff.tcl flow/mark_sram_arcs.py flow/chain_view.py $(SDC_FILES)
 	$(call handoff_views,$(HANDOFF)/frozen,$(FINAL).odb,$(KIT_LIB_DIR),build/signoff/$(DESIGN))
+	python3 flow/chain_view.py --netlist $(FINAL).v --chains $(SCAN_CHAINS) --handoff-netlist $(HANDOFF)/frozen/$(DESIGN).v \
+	  $(SHIFT_HOLDS) --out $(HANDOFF)/frozen/$(DESIGN).scan_chains
 	cp $(FINAL).odb $(HANDOFF)/frozen/$(DESIGN).odb
 	cp $(FINAL).gds $@
 
-$(HANDOFF)/kit_eco/$(DESIGN).gds: $(KIT_ECO)/final.gds $(KIT_ECO)/cell_changes.txt flow/handoff.tcl flow/mark_sram_arcs.py $(SDC_FILES)
+$(HANDOFF)/kit_eco/$(DESIGN).gds: $(KIT_ECO)/final.gds $(KIT_ECO)/cell_changes.txt flow/handoff.tcl flow/mark_sram_arcs.py flow/chain_view.py $(SDC_FILES)
 	$(call handoff_views,$(HANDOFF)/kit_eco,$(KIT_ECO)/final.odb,$(KIT_UPDATE),build/signoff/$(DESIGN)-kit_eco)
+	python3 flow/chain_view.py --netlist $(KIT_ECO)/final.v --chains $(SCAN_CHAINS) --handoff-netlist $(HANDOFF)/kit_eco/$(DESIGN).v \
+	  $(SHIFT_HOLDS) --out $(HANDOFF)/kit_eco/$(DESIGN).scan_chains
 	cp $(KIT_ECO)/final.odb $(HANDOFF)/kit_eco/$(DESIGN).odb
 	cp $(KIT_ECO)/cell_changes.txt $(HANDOFF)/kit_eco/cell_changes.txt
 	cp $(KIT_ECO)/final.gds $@

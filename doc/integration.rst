@@ -37,6 +37,8 @@ ECO's views, since they hold the updated kit.
        ``kasos_tpg_ff_n40C_1v95.spef``
    * - constraints of the functional and the scan shift mode
      - ``kasos_tpg.func.sdc``, ``kasos_tpg.shift.sdc``
+   * - scan chains, with their clocks and clock gates
+     - ``kasos_tpg.scan_chains``
    * - cell changes of the ECO
      - ``cell_changes.txt``, in ``kit_eco/`` only
 
@@ -380,31 +382,147 @@ The layout flow stitches nine chains by location. Chains 0 to 7 hold the
 to ``scan_out[i]``. No chain mixes clocks, so no lockup latch is needed. The
 36 spare flip-flops are in no chain.
 
-.. list-table:: Chain lengths, run 69
+.. list-table:: Chain lengths, run 69, the same in the frozen layout and the ECO
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flip-flops
+     - Behind a clock gate
    * - 0
      - ``clk``
      - 1,125
-   * - 1 to 7
+     - 796
+   * - 1
      - ``clk``
-     - 1,124 each
+     - 1,124
+     - 516
+   * - 2
+     - ``clk``
+     - 1,124
+     - 837
+   * - 3
+     - ``clk``
+     - 1,124
+     - 1,074
+   * - 4
+     - ``clk``
+     - 1,124
+     - 1,113
+   * - 5
+     - ``clk``
+     - 1,124
+     - 392
+   * - 6
+     - ``clk``
+     - 1,124
+     - 452
+   * - 7
+     - ``clk``
+     - 1,124
+     - 396
    * - 8
      - ``reg_clk``
      - 73
+     - 0
 
 To shift, hold ``rst_n`` and ``reg_rst_n`` high, raise ``test_mode`` and
 ``scan_en``, and pulse both clocks at 20 MHz or slower. A full load takes
 1,125 ``clk`` cycles (56.25 us at 20 MHz), and chain 8 is loaded after its
 first 73 ``reg_clk`` cycles. ``scan_en`` is also the test enable of the clock
-gates. To leave scan, hold both resets low while ``test_mode`` falls, since
-shifting leaves the synchronizers and the handshake flip-flops in arbitrary
-states, then release them as in normal operation. The order of each chain is
-listed in ``layout/scan_chains.txt`` of the build, which the hand-off views
-do not include.
+gates, which hold 5,576 of the ``clk`` flip-flops. To leave scan, hold both
+resets low while ``test_mode`` falls, since shifting leaves the synchronizers
+and the handshake flip-flops in arbitrary states, then release them as in
+normal operation. The scan chain description below gives the order of each
+chain, and the gated counts are taken from it.
+
+Scan chain description
+----------------------
+
+``kasos_tpg.scan_chains`` describes the chains of its layout for your test
+generation. The hand-off traces it from the layout's final netlist, from each
+``scan_in`` port through buffers and hold delay cells to the scan data input
+of the first flip-flop, and from each flip-flop's output to the next, until
+the ``scan_out`` port. Each flip-flop's clock is traced back through the
+clock buffers, inverters and clock gates to a clock port. The hand-off stops
+with an error if a chain breaks, forks, loops or inverts, if a flip-flop is
+reached twice or lies on no chain, if a chain mixes clocks, if a clock gate
+is not held open in shift, or if the order differs in any place from the
+chains that the layout flow stitched. The ECO keeps the frozen layout's
+chains, and in run 69 the two files differ only in their first comment line.
+
+The file is plain text with one keyword and its values on each line, and
+``#`` starts a comment. A header with the shift settings comes first, then
+one block for each chain from ``chain`` to ``end chain``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``design NAME``
+     - module of the hand-off netlist
+   * - ``shift_enable PORT LEVEL``
+     - port and level that select the scan data input of every flip-flop
+       (``scan_en 1``), traced to their ``SCE`` pins
+   * - ``hold PORT LEVEL``
+     - port held at a constant in shift (``test_mode``, ``rst_n`` and
+       ``reg_rst_n`` at 1), as the design's shift mode sets it, not traced
+   * - ``clock_gate INSTANCE CELL PIN PORT LEVEL``
+     - clock gate in front of chain flip-flops, and the test enable pin and
+       port level that hold it open in shift
+   * - ``chains COUNT``
+     - number of chain blocks
+   * - ``chain INDEX``
+     - start of a chain block
+   * - ``scan_in PORT``, ``scan_out PORT``
+     - ends of the chain
+   * - ``clock PORT EDGE``
+     - clock port and its active edge (``rise`` or ``fall``) for every
+       flip-flop of the chain
+   * - ``length COUNT``, ``gated COUNT``
+     - flip-flops in the chain, and those of them behind a clock gate
+   * - ``flop INSTANCE DATA OUTPUT GATES``
+     - one flip-flop with its scan data pin, the output pin that feeds the
+       next one, and the clock gates in front of it (``-`` for none)
+   * - ``end chain``
+     - end of the chain block
+
+The ``flop`` lines are in shift order. The first flip-flop loads from
+``scan_in`` and the last one drives ``scan_out``. Every path between two
+elements is non-inverting. An instance name is that of the hand-off netlist
+without the Verilog escape. The netlist is flat, so the dots and brackets
+belong to the name and mark no hierarchy. For example,
+``g_bank[1].u_bank.write_word[7]$_DFF_P_`` stands for the escaped identifier
+``\g_bank[1].u_bank.write_word[7]$_DFF_P_`` of ``kasos_tpg.v``. The header
+and the start of chain 0 read as follows in run 69.
+
+.. code-block:: text
+
+   shift_enable scan_en 1
+   hold reg_rst_n 1
+   hold rst_n 1
+   hold test_mode 1
+   clock_gate g_bank[0].u_bank.u_clock_gate.u_cell sky130_fd_sc_hd__sdlclkp_4 SCE scan_en 1
+   ...
+   chains 9
+
+   chain 0
+   scan_in scan_in[0]
+   scan_out scan_out[0]
+   clock clk rise
+   length 1125
+   gated 796
+   flop u_bus_entry.q[10]$_DFF_PP0_ SCD Q -
+   flop g_bank[1].u_bank.write_word[7]$_DFF_P_ SCD Q g_bank[1].u_bank.u_clock_gate.u_cell
+   ...
+   end chain
+
+Give your test generation the hand-off netlist, the scan ports, the clocks
+with their edges and the constant ports from this file, and let it check
+the chains itself before it writes patterns. Take the file of the layout
+that you integrate, since a new layout may stitch its chains in another
+order.
 
 SRAM estimates
 --------------
