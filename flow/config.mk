@@ -177,6 +177,8 @@ export CTS_TAPS = 24
 export CTS_TRUNK_SEGMENT = 900
 export CTS_TRUNK_FANOUT = 3
 export CTS_HUB_FANOUT = 4
+# share of a clock's sinks on its latest taps that the other taps are not held back to
+export CTS_LATE_SHARE = 0.05
 
 # post-tree repair: the kit update's added wire capacitance at the slow corner, and its
 # largest factor on every wire for the check of the routed layout

@@ -323,7 +323,7 @@ proc spine_line {from to {first x}} {
 }
 
 proc clk_spine {mine} {
-  global block spine
+  global block spine segment
   # the channel between the two macro rows, and the gap between macro
   # columns nearest the port
   set bottoms [lsort -unique -integer [lmap inst [$block getInsts] {
@@ -367,7 +367,16 @@ proc clk_spine {mine} {
       set west_x [expr {min($west_x, $x)}]
     }
   }
-  set south [spine_line 0 [list $gap_x $south_y] y]
+  # Start the spine at the first point itself where the pin lies within a
+  # segment of it, since a root beside the pin cost a stage of 0.4 ns to
+  # drive a short wire that the port's own driver can take.
+  set first [list $gap_x $south_y]
+  if {[distance [lrange [lindex $spine 0] 0 1] $first] <= $segment} {
+    lset spine 0 [concat $first -1]
+    set south 0
+  } else {
+    set south [spine_line 0 $first y]
+  }
   set east [spine_line $south [list $east_x $south_y]]
   spine_line $east [list $east_x $north_y]
   set junction [spine_line $south [list $gap_x $channel_y]]
@@ -609,9 +618,15 @@ proc pad_down {net above} {
 }
 
 # Give the taps their delay buffers from the measured arrivals. The common
-# time is the latest arrival that a tap would have without delay buffers.
-# The first round shares the buffers along the trunk; the later ones correct
-# each tap at its own input.
+# time is the latest arrival that the taps would have without delay buffers,
+# leaving out the latest taps that hold no more than CTS_LATE_SHARE of the
+# clock's sinks: those keep their own arrival, a little after the rest,
+# rather than hold every other tap back to them. The first round shares the
+# buffers along the trunk; the later ones correct each tap at its own input.
+set sink_counts [dict create]
+foreach tap $taps {
+  dict set sink_counts [dict get $tap name] [llength [sinks_under [dict get $tap output]]]
+}
 foreach round {1 2 3} {
   join_fields
   detailed_placement
@@ -619,7 +634,8 @@ foreach round {1 2 3} {
   foreach clock {clk reg_clk} {
     set mine [lmap tap $taps {if {[dict get $tap clock] eq $clock} {set tap} else continue}]
     set means [dict create]
-    set target 0.0
+    set bares {}
+    set total 0
     foreach tap $mine {
       set name [dict get $tap name]
       set mean [mean_arrival $tap]
@@ -628,7 +644,14 @@ foreach round {1 2 3} {
         dict set pads $name {}
       }
       set bare [expr {$mean - $pad_delay * [path_pads [dict get $tap input]]}]
-      set target [expr {max($target, $bare)}]
+      lappend bares [list $bare [dict get $sink_counts $name]]
+      incr total [dict get $sink_counts $name]
+    }
+    set late 0
+    foreach item [lsort -real -decreasing -index 0 $bares] {
+      lassign $item target count
+      incr late $count
+      if {$late > $::env(CTS_LATE_SHARE) * $total} break
     }
     set added 0
     set removed 0
