@@ -72,7 +72,7 @@ endef
 .PHONY: all kit synth cells floorplan pins grid taps scan place report picture \
 	check-place equiv-place signoff-early versions clean FORCE \
 	fields gates stitch ports spares cts chains repair groute route eco fill final gds pictures signoff signoff-quick equiv-final kit-margin \
-	kit-update kit-eco kit-eco-gds signoff-kit-eco handoff
+	kit-update kit-eco kit-eco-gds signoff-kit-eco handoff congestion-map repair-causes
 
 all: report
 
@@ -436,6 +436,19 @@ $(HANDOFF)/kit_eco/$(DESIGN).gds: $(KIT_ECO)/final.gds $(KIT_ECO)/cell_changes.t
 
 # pictures of the placed and the routed design for the run record
 pictures: runs/kasos_tpg_placed.png runs/kasos_tpg_routed.png
+
+# congestion map of the global route, with the router's overflowing edges marked
+congestion-map: runs/kasos_tpg_congestion.png
+
+runs/kasos_tpg_congestion.png: $(LAYOUT)/11_groute.odb flow/congestion.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/11_groute.def PICTURE=$@ CONGESTION_REPORT=$(REPORTS)/congestion_final.rpt \
+	  CLOSE_UP_AREA="$(SOUTH_FIELD_BOX)" CLOSE_UP=runs/kasos_tpg_congestion_south.png \
+	  openroad -no_splash -gui -exit flow/congestion.tcl > $(LOGS)/congestion_map.log 2>&1
+	@test -s $@
+
+# repair buffers by stage, cause and unit
+repair-causes: $(FINAL).def
+	python3 flow/repair_causes.py --build $(BUILD) --lib $(LIB_SLOW) --lib $(SRAM_LIB) --top 15 | tee $(REPORTS)/repair_causes.txt
 
 runs/kasos_tpg_placed.png: $(PLACED).odb flow/snapshot.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE=$@ openroad -no_splash -exit flow/snapshot.tcl > $(LOGS)/snapshot_placed.log 2>&1
