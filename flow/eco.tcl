@@ -6,6 +6,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_dont_use $::env(DONT_USE_LAYOUT)
 source $::env(FLOW_DIR)/padding.tcl
 set reports $::env(REPORT_DIR)
+set block [ord::get_db_block]
 
 # time the routed wires
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
@@ -41,6 +42,29 @@ puts "eco: $violations router violations left"
 puts "eco: [check_antennas -report_file $reports/antenna_eco.rpt] antenna violations left"
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 slack_line eco "rerouted"
+
+# Repair slew and load once more on the rerouted wires, and route again only
+# if that changed a cell. A buffer that the repair above put in came out
+# 2 ps over the slew bar at sign-off once its input net was routed (run 76).
+set cells_before [llength [$block getInsts]]
+set area_before [rsz::design_area]
+global_route -start_incremental
+repair_design_all -slew_margin $::env(ECO_SLEW_MARGIN)
+if {[llength [$block getInsts]] != $cells_before || [rsz::design_area] != $area_before} {
+  join_fields
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  set violations [route_detail $reports/eco_drc.rpt]
+  puts "eco: second round, $violations router violations left"
+  puts "eco: second round, [check_antennas -report_file $reports/antenna_eco.rpt] antenna violations left"
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  slack_line eco "rerouted again"
+} else {
+  global_route -end_incremental
+  puts "eco: second round changed nothing"
+}
 report_design_area
 
 write_db $::env(STAGE_OUT).odb
