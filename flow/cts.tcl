@@ -287,7 +287,7 @@ proc remove_pads {tap count} {
 # into the central channel, then west and east along the channel. Each tap
 # joins the spine point that reaches it first by the model, over repeaters
 # of its own; a point with more taps than free loads drives them through
-# hubs, each of up to three loads.
+# hubs, each of up to the hub fanout.
 proc region_box {name} {
   global block
   set region [$block findRegion $name]
