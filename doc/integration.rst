@@ -5,8 +5,8 @@ The sector-collector ASIC carries four Kasos-TPG blocks, one per chamber
 station. Each is a hard block of 2715.84 x 1705.44 um with its own clock
 trees, power grid, scan chains and eight SRAM macros, and you place it as one
 macro at the chip level. This page gives what you need to place, feed, clock,
-time and test it. Every figure names the run that made it. Run 69, in the
-Layout runs record, is the release run of release 1.0, commit 1ff06a5:
+time and test it. Every figure names the run that made it. Run 78, in the
+Layout runs record, is the release run of release 1.1, commit fe27db1:
 ``make signoff`` from a clean checkout, which built the frozen layout and its
 kit-update ECO and signed both off, followed in the same build folder by
 ``make handoff``.
@@ -53,10 +53,10 @@ at the slow corner, against a reference register named in each
 Outline and pins
 ----------------
 
-The die is 2715.84 x 1705.44 um with a core of 2695.60 x 1683.68 um (run 69).
+The die is 2715.84 x 1705.44 um with a core of 2695.60 x 1683.68 um (run 78).
 Hits enter on the west edge, stubs leave on the east edge, and the register
 port, clocks, resets and test pins are on the south edge. Coordinates below
-are pin centres from the frozen DEF of run 69, and the ECO keeps them.
+are pin centres from the frozen DEF of run 78, and the ECO keeps them.
 
 .. list-table::
    :header-rows: 1
@@ -100,16 +100,18 @@ straps, so the top level must not route over the block below met5. On met5 the
 block holds only its power straps, and the rest of met5 over the block belongs
 to the chip. The abstract marks every such shape as an obstruction.
 
-Every input and output port other than the two clocks has a ``buf_2`` at its
-pin, which a flow stage of its own places in the field beside the pin and
+Every input and output port other than the two clocks has a ``buf_2`` of
+its own, which a separate flow stage places in the field beside the pin and
 keeps from later repair. Behind each ``hit_`` and ``scan_in`` input a
-``dlymetal6s4s_1`` hold cell follows the buffer. In run 69 the farthest port
-buffer stands 16.7 um from its pin, and hold repair put three more cells
-between ``rst_n`` and its buffer, so that ``rst_n`` drives a
-``clkdlybuf4s50_1``. Each clock pin drives the ``clkbuf_16`` at the root of
-its trunk. The timing models give the capacitance and the limits of each
-pin. The block was signed off with ``sky130_fd_sc_hd__buf_4`` driving each
-input and 10 fF on each output.
+``dlymetal6s4s_1`` hold cell follows the buffer. In run 78 that stage left
+the farthest buffer 16.7 um from its pin, but the clock tree stage then moved
+most of them, so that in both final layouts 128 of the 164 port buffers stand
+more than 20 um from their pins and the farthest (``reg_wdata[9]``) 236 um.
+Hold repair added cells behind the buffers of ``rst_n`` (two
+``clkdlybuf4s50_1``) and of ten ``hit_data`` inputs. Each clock pin drives
+the ``clkbuf_16`` at the root of its trunk. The timing models give the
+capacitance and the limits of each pin. The block was signed off with
+``sky130_fd_sc_hd__buf_4`` driving each input and 10 fF on each output.
 
 Clocks
 ------
@@ -120,14 +122,16 @@ from ``clkbuf_8`` and ``clkbuf_16``. The trunk of ``clk`` is designed from the
 floorplan: a spine of ``clkbuf_16`` repeaters runs from the pin into the south
 field, east along it into the east field and north through that field, and
 from the south field through a gap between the macro columns into the central
-channel. The clock gates, a buffer over each macro's clock pins and taps over
-clusters of registers and of spare flip-flops join the spine, the tree builder
-grows the leaves under them, and delay buffers ahead of each tap bring every
-tap to the arrival of the slowest, a vote bank's gated tree in run 69.
-``reg_clk`` has one tap, driven from its pin. The insertion delay is therefore
-long. Balance the chip's tree so that the chip registers that talk to the
-block see about the same delay, because the port budgets count from the
-block's registers.
+channel. Each clock gate has copies beside its register clusters (162 copies,
+176 gates in all). The gates, a buffer over each macro's clock pins and taps
+over clusters of registers and of spare flip-flops join the spine through
+hubs, and the tree builder grows the leaves under them. Delay buffers bring
+every tap to a common arrival, and taps under the same hub or spine point
+share them on the trunk. The latest taps, which hold no more than 5% of the
+sinks, keep their own arrival. ``reg_clk`` has one tap, driven from its pin.
+The insertion delay is therefore long. Balance the chip's tree so that the
+chip registers that talk to the block see about the same delay, because the
+port budgets count from the block's registers.
 
 .. list-table:: Clock insertion delay at the registers in ns, rising edge, without derates
    :header-rows: 1
@@ -138,49 +142,49 @@ block's registers.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``, frozen, mean
-     - run 69 clock report
-     - 5.472
-     - 3.033
-     - 2.020
+     - run 78 clock report
+     - 4.370
+     - 2.419
+     - 1.605
    * - ``clk``, frozen, least to largest
-     - run 69 clock report
-     - 5.120 to 5.899
-     - 2.838 to 3.264
-     - 1.897 to 2.165
+     - run 78 clock report
+     - 3.931 to 4.742
+     - 2.179 to 2.640
+     - 1.442 to 1.752
    * - ``reg_clk``, frozen, mean
-     - run 69 clock report
-     - 2.320
-     - 1.302
-     - 0.878
+     - run 78 clock report
+     - 2.176
+     - 1.221
+     - 0.817
    * - ``reg_clk``, frozen, least to largest
-     - run 69 clock report
-     - 2.246 to 2.376
-     - 1.257 to 1.332
-     - 0.845 to 0.899
+     - run 78 clock report
+     - 2.039 to 2.226
+     - 1.150 to 1.249
+     - 0.771 to 0.835
    * - ``clk``, ECO, mean
-     - run 69 ECO sign-off
-     - 5.614
-     - 3.111
-     - 2.071
+     - run 78 ECO sign-off
+     - 4.519
+     - 2.502
+     - 1.656
    * - ``clk``, ECO, least to largest
-     - run 69 ECO sign-off
-     - 5.216 to 6.088
-     - 2.890 to 3.367
-     - 1.932 to 2.234
+     - run 78 ECO sign-off
+     - 4.067 to 4.920
+     - 2.257 to 2.740
+     - 1.489 to 1.813
    * - ``reg_clk``, ECO, mean
-     - run 69 ECO sign-off
-     - 2.384
-     - 1.339
-     - 0.902
+     - run 78 ECO sign-off
+     - 2.245
+     - 1.261
+     - 0.844
    * - ``reg_clk``, ECO, least to largest
-     - run 69 ECO sign-off
-     - 2.308 to 2.447
-     - 1.292 to 1.375
-     - 0.868 to 0.926
+     - run 78 ECO sign-off
+     - 2.101 to 2.292
+     - 1.184 to 1.289
+     - 0.795 to 0.861
 
 The ``clk`` figures cover 9,029 registers, the 36 spare flip-flops among them,
 and ``reg_clk`` has 73. The 16 clock pins of the SRAM macros are not counted.
-In the frozen layout they arrive at 5.084 to 5.607 ns at ss (run 69 clock
+In the frozen layout they arrive at 3.956 to 4.304 ns at ss (run 78 clock
 report). Their arrival in the ECO was not reported, since the clock report
 covers the frozen layout only, and the ECO's rows above are sign-off's
 arrivals at the register clock pins. These figures change with every new
@@ -192,20 +196,22 @@ Port timing
 
 The constraints give each port a delay against the clock arrival at a
 reference register, which they pick near the mean arrival when the hand-off
-reads them at the slow corner. In the functional constraints of run 69's
-frozen layout the references are ``u_selector.eligible[2]$_DFFE_PP_`` for
-``clk`` and ``u_reg_port.held_wdata[10]$_DFFE_PP_`` for ``reg_clk``, and by
-sign-off's arrivals both lie within 0.02 ns of the means in the table above
-at every corner. The ECO's constraints keep the ``reg_clk`` reference and use
-``g_bank[1].u_bank.written_mask[90]$_DFFE_PP0P_`` for ``clk``, which lies
-within 0.02 ns of the ECO's mean at ss and ff and 0.036 ns after it at tt.
-Counted from the clock edge at the block's own clock pin, an input must
-therefore be valid by the mean insertion delay plus its input delay, and must
-not change before the mean insertion delay. An output is valid by the mean
+reads them at the slow corner. In the functional constraints of run 78's
+frozen layout the references are ``u_regfile.g_offset[3].value[11]$_DFFE_PP_``
+for ``clk`` and ``u_reg_port.port_wdata[5]$_DFF_P_`` for ``reg_clk``. By
+sign-off's arrivals the ``reg_clk`` reference lies within 0.002 ns of its
+mean in the table above at every corner, and the ``clk`` reference within
+0.001 ns of its mean at ss but 0.022 ns and 0.019 ns before it at tt and ff.
+The ECO's constraints use ``g_bank[2].u_bank.hold1[0]$_DFFE_PP0P_`` for
+``clk`` and ``u_reg_port.request$_DFFE_PP0P_`` for ``reg_clk``, which lie
+within 0.009 ns and 0.007 ns of the ECO's means at every corner. Counted
+from the clock edge at the block's own clock pin, an input must therefore be
+valid by the mean insertion delay plus its input delay, and must not change
+before the mean insertion delay. An output is valid by the mean
 insertion delay plus the period less its output delay, and does not change
 before the mean insertion delay.
 
-.. list-table:: Functional mode, ns after the clock edge at the block's clock pin, frozen layout of run 69
+.. list-table:: Functional mode, ns after the clock edge at the block's clock pin, frozen layout of run 78
    :header-rows: 1
 
    * - Ports
@@ -217,59 +223,59 @@ before the mean insertion delay.
    * - ``hit_*``
      - ``clk``
      - input delay 5.0 max, 0.0 min
-     - valid by 10.47, held to 5.47
-     - valid by 8.03, held to 3.03
-     - valid by 7.02, held to 2.02
+     - valid by 9.37, held to 4.37
+     - valid by 7.42, held to 2.42
+     - valid by 6.60, held to 1.60
    * - ``stub_*``
      - ``clk``
      - output delay 6.2 max, 0.0 min
-     - valid by 11.75, held to 5.47
-     - valid by 9.31, held to 3.03
-     - valid by 8.30, held to 2.02
+     - valid by 10.65, held to 4.37
+     - valid by 8.69, held to 2.42
+     - valid by 7.88, held to 1.60
    * - ``rst_n``, ``scan_in[0:7]``
      - ``clk``
      - input delay 4.99 max (40%), 0.0 min
-     - valid by 10.46, held to 5.47
-     - valid by 8.02, held to 3.03
-     - valid by 7.01, held to 2.02
+     - valid by 9.36, held to 4.37
+     - valid by 7.41, held to 2.42
+     - valid by 6.59, held to 1.60
    * - ``scan_out[0:7]``
      - ``clk``
      - output delay 4.99 max (40%), 0.0 min
-     - valid by 12.96, held to 5.47
-     - valid by 10.52, held to 3.03
-     - valid by 9.51, held to 2.02
+     - valid by 11.86, held to 4.37
+     - valid by 9.90, held to 2.42
+     - valid by 9.09, held to 1.60
    * - ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - input delay 22.0 max, 0.0 min
-     - valid by 24.32, held to 2.32
-     - valid by 23.30, held to 1.30
-     - valid by 22.88, held to 0.88
+     - valid by 24.18, held to 2.18
+     - valid by 23.22, held to 1.22
+     - valid by 22.82, held to 0.82
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - output delay 22.0 max, 0.0 min
-     - valid by 30.32, held to 2.32
-     - valid by 29.30, held to 1.30
-     - valid by 28.88, held to 0.88
+     - valid by 30.18, held to 2.18
+     - valid by 29.22, held to 1.22
+     - valid by 28.82, held to 0.82
    * - ``scan_in[8]``
      - ``reg_clk``
      - input delay 20.0 max (40%), 0.0 min
-     - valid by 22.32, held to 2.32
-     - valid by 21.30, held to 1.30
-     - valid by 20.88, held to 0.88
+     - valid by 22.18, held to 2.18
+     - valid by 21.22, held to 1.22
+     - valid by 20.82, held to 0.82
    * - ``scan_out[8]``
      - ``reg_clk``
      - output delay 20.0 max (40%), 0.0 min
-     - valid by 32.32, held to 2.32
-     - valid by 31.30, held to 1.30
-     - valid by 30.88, held to 0.88
+     - valid by 32.18, held to 2.18
+     - valid by 31.22, held to 1.22
+     - valid by 30.82, held to 0.82
 
 "Valid by" for an input counts from the edge that launches it at the chip, and
 for an output from the edge that launches it in the block. "Held to" counts
 from the next edge. For the ECO's views every time moves by the difference of
-the ECO's mean, up to 0.14 ns later. ``test_mode`` and ``scan_en`` are static
+the ECO's mean, up to 0.15 ns later. ``test_mode`` and ``scan_en`` are static
 in both modes and are not timed. In scan shift both clocks run at 50 ns, and
 every ``clk`` port gets 20 ns (40%) of it, so ``scan_in[0:7]`` must be valid
-by 25.47 ns and ``scan_out[0:7]`` is valid by 35.47 ns at ss (run 69, frozen
+by 24.37 ns and ``scan_out[0:7]`` is valid by 34.37 ns at ss (run 78, frozen
 layout).
 
 The budgets are what the block was signed off against, with the clock
@@ -277,11 +283,11 @@ uncertainty of 0.37 ns (setup) and 0.05 ns (hold) on ``clk`` and 1.5 ns and
 0.05 ns on ``reg_clk``, and a derate of 5% on cells and wires. The timing
 models give the block's real windows, which are wider. At ss and with no
 slew at the clock or the pin, the ECO's model asks ``hit_data[0]`` to be
-valid 3.17 ns after the capturing edge at the pin and held to 4.34 ns after
-it, and the whole ``hit_data`` bus to be valid 2.29 ns after the edge and
-held to 4.36 ns. It drives ``stub_data[0]`` 6.98 to 7.10 ns after the edge
-with no load beyond the pin, and the whole ``stub_data`` bus 6.59 to 7.33 ns
-(the hand-off of run 69's layouts). The hand-off's logs warn that the models
+valid 2.32 ns after the capturing edge at the pin and held to 3.35 ns after
+it, and the whole ``hit_data`` bus to be valid 1.49 ns after the edge and
+held to 3.49 ns. It drives ``stub_data[0]`` 5.43 to 5.52 ns after the edge
+with no load beyond the pin, and the whole ``stub_data`` bus 5.19 to 5.82 ns
+(the hand-off of run 78's layouts). The hand-off's logs warn that the models
 leave out path exceptions given with ``-through`` or ``-to``, so that a model
 may be tighter than the block.
 
@@ -334,21 +340,21 @@ drop was not analysed with fewer.
      - Power
      - ``VDD``
      - ``VSS``
-   * - frozen, run 69
-     - 154 mW
+   * - frozen, run 78
+     - 152 mW
+     - 1.28% (23.1 mV)
+     - 1.25% (22.5 mV)
+   * - ECO, run 78
+     - 153 mW
      - 1.29% (23.2 mV)
-     - 1.27% (22.8 mV)
-   * - ECO, run 69
-     - 155 mW
-     - 1.29% (23.3 mV)
-     - 1.27% (22.9 mV)
+     - 1.26% (22.6 mV)
 
 The power is that of the testbench's workload, in which the macros' share
-(105 mW in run 69) rests on the 10 mW figure of the limits, so the drop is an
+(105 mW in run 78) rests on the 10 mW figure of the limits, so the drop is an
 estimate. The limit of 3% per rail holds for the whole path from the chip's
 supply to the block's cells, and the drops add. The ECO takes 1.29% of it, so
-the chip's grid may drop at most 1.71% (30.7 mV) from its supply to the
-ends of the block's straps while it delivers about 86 mA (155 mW at 1.80 V).
+the chip's grid may drop at most 1.71% (30.8 mV) from its supply to the
+ends of the block's straps while it delivers about 85 mA (153 mW at 1.80 V).
 
 Resets
 ------
@@ -377,12 +383,14 @@ specification, section Resets, gives what each reset clears and keeps.
 Scan
 ----
 
-The layout flow stitches nine chains by location. Chains 0 to 7 hold the
-``clk`` flip-flops and chain 8 the ``reg_clk`` flip-flops, from ``scan_in[i]``
-to ``scan_out[i]``. No chain mixes clocks, so no lockup latch is needed. The
-36 spare flip-flops are in no chain.
+The layout flow stitches nine chains by location and, after the clock tree,
+orders them by clock leaf. It deals the leaves of ``clk`` to chains 0 to 7
+from west to east, so that neighbours in a chain mostly share a leaf.
+Chains 0 to 7 hold the ``clk`` flip-flops and chain 8 the ``reg_clk``
+flip-flops, from ``scan_in[i]`` to ``scan_out[i]``. No chain mixes clocks, so
+no lockup latch is needed. The 36 spare flip-flops are in no chain.
 
-.. list-table:: Chain lengths, run 69, the same in the frozen layout and the ECO
+.. list-table:: Chain lengths, run 78, the same in the frozen layout and the ECO
    :header-rows: 1
 
    * - Chain
@@ -392,11 +400,11 @@ to ``scan_out[i]``. No chain mixes clocks, so no lockup latch is needed. The
    * - 0
      - ``clk``
      - 1,125
-     - 796
+     - 797
    * - 1
      - ``clk``
      - 1,124
-     - 516
+     - 518
    * - 2
      - ``clk``
      - 1,124
@@ -404,7 +412,7 @@ to ``scan_out[i]``. No chain mixes clocks, so no lockup latch is needed. The
    * - 3
      - ``clk``
      - 1,124
-     - 1,074
+     - 1,071
    * - 4
      - ``clk``
      - 1,124
@@ -412,15 +420,15 @@ to ``scan_out[i]``. No chain mixes clocks, so no lockup latch is needed. The
    * - 5
      - ``clk``
      - 1,124
-     - 392
+     - 386
    * - 6
      - ``clk``
      - 1,124
-     - 452
+     - 465
    * - 7
      - ``clk``
      - 1,124
-     - 396
+     - 389
    * - 8
      - ``reg_clk``
      - 73
@@ -448,8 +456,9 @@ clock buffers, inverters and clock gates to a clock port. The hand-off stops
 with an error if a chain breaks, forks, loops or inverts, if a flip-flop is
 reached twice or lies on no chain, if a chain mixes clocks, if a clock gate
 is not held open in shift, or if the order differs in any place from the
-chains that the layout flow stitched. The ECO keeps the frozen layout's
-chains, and in run 69 the two files differ only in their first comment line.
+chains that the layout flow stitched and ordered. The ECO keeps the frozen
+layout's chains, and in run 78 the two files differ only in their first
+comment line.
 
 The file is plain text with one keyword and its values on each line, and
 ``#`` starts a comment. A header with the shift settings comes first, then
@@ -495,15 +504,17 @@ without the Verilog escape. The netlist is flat, so the dots and brackets
 belong to the name and mark no hierarchy. For example,
 ``g_bank[1].u_bank.write_word[7]$_DFF_P_`` stands for the escaped identifier
 ``\g_bank[1].u_bank.write_word[7]$_DFF_P_`` of ``kasos_tpg.v``. The header
-and the start of chain 0 read as follows in run 69.
+and the start of chain 0 read as follows in run 78.
 
 .. code-block:: text
 
+   design kasos_tpg
    shift_enable scan_en 1
    hold reg_rst_n 1
    hold rst_n 1
    hold test_mode 1
    clock_gate g_bank[0].u_bank.u_clock_gate.u_cell sky130_fd_sc_hd__sdlclkp_4 SCE scan_en 1
+   clock_gate g_bank[0].u_bank.u_clock_gate.u_cell_copy_1 sky130_fd_sc_hd__sdlclkp_4 SCE scan_en 1
    ...
    chains 9
 
@@ -512,9 +523,11 @@ and the start of chain 0 read as follows in run 69.
    scan_out scan_out[0]
    clock clk rise
    length 1125
-   gated 796
+   gated 797
    flop u_bus_entry.q[10]$_DFF_PP0_ SCD Q -
-   flop g_bank[1].u_bank.write_word[7]$_DFF_P_ SCD Q g_bank[1].u_bank.u_clock_gate.u_cell
+   flop u_bus_entry.q[11]$_DFF_PP0_ SCD Q -
+   ...
+   flop g_bank[0].u_bank.write_word[6]$_DFF_P_ SCD Q g_bank[0].u_bank.u_clock_gate.u_cell_copy_6
    ...
    end chain
 
@@ -537,9 +550,9 @@ have its pin and arcs marked "SRAM estimate".
 
 Inside the block the paths into and out of the macros rest on the view. At tt
 and ff the block's worst setup path leaves a macro, in both layouts (the
-hand-off of run 69's layouts).
+hand-off of run 78's layouts).
 
-.. list-table:: Worst slack in ns of the paths at the macros, ECO, the hand-off of run 69's layouts
+.. list-table:: Worst slack in ns of the paths at the macros, ECO, the hand-off of run 78's layouts
    :header-rows: 1
 
    * - Paths
@@ -547,21 +560,21 @@ hand-off of run 69's layouts).
      - tt_025C_1v80
      - ff_n40C_1v95
    * - into the macros, setup
-     - 8.700
-     - 10.232
-     - 10.871
+     - 8.517
+     - 10.190
+     - 10.863
    * - into the macros, hold
-     - 0.679
-     - 0.356
-     - 0.202
+     - 0.565
+     - 0.226
+     - 0.123
    * - out of the macros, setup
-     - 2.743
-     - 4.096
-     - 4.568
+     - 3.244
+     - 4.267
+     - 4.698
    * - out of the macros, hold
-     - 6.339
-     - 6.443
-     - 6.496
+     - 6.325
+     - 6.429
+     - 6.475
 
 The power and the IR drop rest on the 10 mW figure for each macro, not on a
 view.

@@ -663,6 +663,105 @@ and macros.
      - as run 69
      - 0
      - 48%
+   * - 70
+     - 10_recovery
+     - sign-off slack, clocks
+     - +1.229
+     - 0
+     - +0.015
+     - not read, not read, 86
+     - 0 (router)
+     - not read
+   * - 71
+     - 10_recovery
+     - sign-off slack, clocks
+     - +1.234
+     - 0
+     - +0.060
+     - not read
+     - 0 (router)
+     - not read
+   * - 72
+     - 10_recovery
+     - routed ECO, flow's figures
+     - +1.057
+     - 0
+     - +0.032
+     - not read
+     - 0 (router)
+     - not read
+   * - 73
+     - 10_recovery
+     - sign-off slack, clocks
+     - +1.409
+     - 0
+     - +0.036
+     - not read, not read, 47
+     - 0 (router)
+     - not read
+   * - 74
+     - 10_recovery
+     - sign-off slack, clocks; electrical failed
+     - +0.854
+     - 0
+     - +0.013
+     - 108%, not read, 25
+     - 0 (router)
+     - not read
+   * - 75
+     - 10_recovery
+     - sign-off slack, clocks
+     - +1.425
+     - 0
+     - +0.046
+     - 111%, not read, 47
+     - 0 (router)
+     - not read
+   * - 76
+     - 10_recovery
+     - sign-off slack, clocks, seed 2
+     - +0.980
+     - 0
+     - +0.051
+     - 140%, not read, 166
+     - 0 (router)
+     - not read
+   * - 76 ECO
+     - 10_recovery
+     - sign-off slack, clocks, seed 2
+     - +0.711
+     - 0
+     - +0.056
+     - as run 76
+     - 0 (router)
+     - not read
+   * - 77
+     - 10_recovery
+     - sign-off of the frozen layout, commit 4d0d921
+     - +1.421
+     - 0
+     - +0.046
+     - 111%, not read, 47
+     - 0
+     - 48%
+   * - 78
+     - 10_recovery
+     - sign-off, release 1.1
+     - +1.427
+     - 0
+     - +0.046
+     - 111%, not read, 47
+     - 0
+     - 48%
+   * - 78 ECO
+     - 10_recovery
+     - sign-off, release 1.1
+     - +1.183
+     - 0
+     - +0.051
+     - as run 78
+     - 0
+     - 48%
 
 Runs 1 to 11 are the field studies of ``01_fields.rst`` and
 ``02_tracks.rst``; run 8 also stands for a variant with the fit engines in
@@ -684,11 +783,21 @@ to 68 put the designed trunk and the port stage into the flow; in runs 61 to
 router's own count. Run 62 is the port stage on the stock tree, and run 68
 the committed flow with placement seed 2 in place of 1. Run 69 is ``make
 signoff`` from a clean checkout of commit 1ff06a5, release 1.0, and
-``signoff.csv`` holds its figures.
+``signoff.csv`` holds its figures. Runs 70 to 78 (``10_recovery.rst``)
+recover the clock trunk's and the repairs' cells: run 70 changed only the
+hold repair on release 1.0's layout, runs 71 to 75 put the gate copies, the
+shared delay buffers, the chains by clock leaf and the scan enable tree
+into the flow (run 72 was not signed off, and run 74's padding of the drift
+unit was not kept), run 76 is the flow with placement seed 2, run 77 ``make
+signoff`` from a clean checkout of commit 4d0d921, stopped after the frozen
+layout's sign-off, and run 78 ``make signoff`` from a clean checkout of
+commit fe27db1, release 1.1, whose figures ``signoff.csv`` holds.
 
 Pictures
 --------
 
 ``kasos_tpg_placed.png`` is the placement of the final flow, and
 ``kasos_tpg_routed.png`` its routed layout, both without the supply grid,
-taps and fillers, at 4 um a pixel. ``make pictures`` draws them again.
+taps and fillers, at 4 um a pixel, from run 78. ``make pictures`` draws them
+again. ``kasos_tpg_congestion.png`` and ``kasos_tpg_congestion_south.png``
+are the congestion maps of run 78's global route (``make congestion-map``).

@@ -9,39 +9,59 @@ sky130hd as one flat block of about 33,500 synthesized cells and eight macros.
 
 ![Routed layout](runs/kasos_tpg_routed.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 1ff06a5. Run 69, `make signoff` from a clean checkout
-of that commit (86 minutes on 8 threads), gave SIGNOFF PASS for the
-frozen layout (`signoff/kasos_tpg.toml`, 29 checks passed) and for its
-kit-update ECO (`signoff/kasos_tpg_kit_eco.toml`, 30 checks passed),
-and the project's six own checks passed. Its figures are in
-[runs/signoff.csv](runs/signoff.csv), recorded with `--record`, and in the
-table below. `signoff run --release` on the same build then gave SIGNOFF
-PASS for both configurations: 30 checks for the frozen layout and 31 for the
-ECO, the `record` check among them, which compares each run with
-`runs/signoff.csv` (run 69, 37m11.571s and 39m44.936s).
+| Release | Commit | Decided by | Frozen layout | Kit-update ECO | Mean clk insertion at ss | Hold buffers | Clock delay buffers | Placed cells |
+|---|---|---|---|---|---|---|---|---|
+| 1.1 | fe27db1 | run 78 | SIGNOFF PASS, +1.427 ns setup, +0.046 ns hold | SIGNOFF PASS, +1.183 ns setup, +0.051 ns hold | 4.370 ns | 28 | 114 | 42,363 |
+| 1.0 | 1ff06a5 | run 69 | SIGNOFF PASS, +1.227 ns setup, +0.074 ns hold | SIGNOFF PASS, +1.092 ns setup, +0.094 ns hold | 5.47 ns | 1,739 | 585 | 44,217 |
+
+Each release is the commit that a clean checkout ran `make signoff` on,
+with both configurations (`signoff/kasos_tpg.toml` for the frozen layout,
+`signoff/kasos_tpg_kit_eco.toml` for its kit-update ECO) and the project's
+own checks. The figures of the latest such run are in
+[runs/signoff.csv](runs/signoff.csv), recorded with `--record`.
+
+## Release 1.1
+
+Release 1.1 is commit fe27db1, on the frozen RTL of release 1.0. It changes
+the flow only: each clock gate gets a copy beside every cluster of its
+registers, the clock trunk shares its delay buffers and lets its latest
+taps keep their own arrival, the hold repair pads only the paths that miss
+its margin, the scan chains are ordered by clock leaf after the tree,
+`scan_en` gets a planned buffer tree, and the routed ECO keeps more hold
+and slew in hand and repairs slew once more after rerouting. The hand-off
+views now include the scan chain description.
+[runs/10_recovery.rst](runs/10_recovery.rst) records the runs.
+
+Run 78, `make signoff` from a clean checkout of fe27db1 (105 minutes on 8
+threads), gave SIGNOFF PASS for the frozen layout (29 checks passed)
+and for its kit-update ECO (30 checks passed), and the six own
+checks passed. `signoff run --release` then ran on the same build, one
+configuration after the other, and [runs/10_recovery.rst](runs/10_recovery.rst)
+gives its verdicts. The figures below come from run 78 unless a row names
+another run.
 
 ## Targets and results
 
-The figures come from run 69 (commit 1ff06a5). Figures that touch the SRAM
+The figures come from run 78 (commit fe27db1). Figures that touch the SRAM
 macros rest on their typical-only view and are estimates.
 
 | Target | Required | Frozen layout | Kit-update ECO |
 |---|---|---|---|
-| Main clock at ss, 1.60 V, 100 C | 80.16 MHz (12.475 ns) | setup slack +1.227 ns, every mode | +1.092 ns on the updated wires |
-| Hold at ff, -40 C, 1.95 V | slack 0 or more | +0.074 ns | +0.094 ns |
+| Main clock at ss, 1.60 V, 100 C | 80.16 MHz (12.475 ns) | setup slack +1.427 ns, every mode | +1.183 ns on the updated wires |
+| Hold at ff, -40 C, 1.95 V | slack 0 or more | +0.046 ns | +0.051 ns |
 | Register port clock, scan shift | 20 MHz, asynchronous | met in both modes | met in both modes |
-| Standard cells | about 36,000 | 33,524 synthesized (2 fit engines), 44,217 placed with scan, clock trunk, repair, port buffers and spares | 44,405 placed |
+| Standard cells | about 36,000 | 33,524 synthesized (2 fit engines), 42,363 placed with scan, clock trunk, repair, port buffers and spares | 42,384 placed |
 | SRAM macros | eight 256x32 | 8, 1,525,700 um2 | unchanged |
 | Sustained hits | 8 per frame | 8.00 (`+test=workload`, 300 frames) | same netlist function |
 | Stub latency | at most 352 cycles | 345 (slot 1); 344 + slot | same |
 | Latency jitter | 0 | 0 | same |
-| Outline | 1.6:1, 44% starting utilization | 2695.60 x 1683.68 um core (1.60:1), 44.0%; 48.3% placed | unchanged |
-| Static IR drop, 10 mW per macro | 3% per rail | 1.29% (23.2 mV), estimate | 1.29% (23.3 mV), estimate |
-| Power on the workload | none | 154 mW, an estimate: 80 mW is the added 10 mW a macro, 25 mW the macros' clock pins in their typical view, 49 mW the standard cells | 155 mW, an estimate |
-| Clock at the registers | 150 ps slew at tt | 125.2 ps; 5.47 ns mean insertion at ss, 0.78 ns skew, functional port registers within 0.28 ns | 131.0 ps; 5.61 ns mean insertion at ss, 0.87 ns skew, functional port registers within 0.33 ns |
-| Kit update | no banned cell, at most 10% of placed cells added, removed, resized or moved | 887 banned cells (2.01%) | none left; 176 added, 0 removed, 986 resized and 742 moved as sign-off counts them: 4.29% (each moved cell is also resized and counts twice; the record of cell changes counts 188 added and 2.64%) |
+| Outline | 1.6:1, 44% starting utilization | 2695.60 x 1683.68 um core (1.60:1), 44.0%; 48.0% placed | unchanged |
+| Static IR drop, 10 mW per macro | 3% per rail | 1.28% (23.1 mV), estimate | 1.29% (23.2 mV), estimate |
+| Power on the workload | none | 152 mW, an estimate: 104.7 mW in the macros (80 mW the added 10 mW a macro, the rest their clock pins in their typical view), 47.3 mW the standard cells, the clock's share 25.1 mW | 153 mW, an estimate |
+| Clock at the registers | 150 ps slew at tt | 128.5 ps; 4.370 ns mean insertion at ss, 0.81 ns skew, functional port registers within 0.234 ns | 136.9 ps; 4.519 ns mean insertion at ss, 0.85 ns skew, functional port registers within 0.240 ns |
+| Kit update | no banned cell, at most 10% of placed cells added, removed, resized or moved | 920 (2.17%) banned cells | none left; 21 added, 0 removed, 949 resized and 706 moved as sign-off counts them: 3.95% (each moved cell is also resized and counts twice; the record of cell changes counts 21 added and 2.29%) |
 | Coverage | 90% lines and branches | 99.4% and 98.3% | |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | |
 
@@ -49,62 +69,69 @@ macros rest on their typical-only view and are estimates.
 
 The flow aims inside sign-off's bars, so that a rebuild with another
 placement still passes ([flow/README.rst](flow/README.rst), section
-Margins). Run 68 is the same commit's flow with placement seed 2 in place
-of 1, judged by sign-off's slack, clocks and electrical checks.
+Margins). Run 76 is the flow of release 1.1 with placement seed 2 in place
+of 1, through the kit-update ECO, judged by sign-off's slack, clocks and
+electrical checks on both configurations.
 
-| Aim | Run 56, stock tree | Run 69, release | Run 68, seed 2 |
+| Aim | Run 69, release 1.0 | Run 78, release 1.1 | Run 76, seed 2 |
 |---|---|---|---|
-| hold at ff, both modes, +0.03 ns or more | +0.082 ns | +0.074 ns | +0.070 ns |
-| clock-pin slew at tt, 140 ps or less | 149.4 ps, missed | 125.2 ps | 122.9 ps |
-| setup at ss on the kit update's wires, positive | +0.622 ns | +1.092 ns | not run |
-| functional port registers within 0.40 ns of the mean | 0.50 ns, missed | 0.28 ns | 0.43 ns, missed |
-| mean clock insertion at ss, 4.5 ns or less | 6.84 ns, missed | 5.47 ns, missed | 6.22 ns, missed |
+| hold at ff, both modes, +0.03 ns or more | +0.074 ns | +0.046 ns, ECO +0.051 ns | +0.051 ns, ECO +0.056 ns |
+| clock-pin slew at tt, 140 ps or less | 125.2 ps | 128.5 ps | 124.8 ps |
+| setup at ss on the kit update's wires, positive | +1.092 ns | +1.183 ns | +0.711 ns |
+| functional port registers within 0.40 ns of the mean | 0.28 ns | 0.234 ns | 0.316 ns |
+| mean clock insertion at ss, 4.5 ns or less | 5.47 ns, missed | 4.370 ns; ECO 4.519 ns, over | 4.372 ns; ECO 4.516 ns, over |
+| clock delay buffers of the trunk, 195 or fewer | 585 | 114 | 83 |
+| hold buffers, 900 or fewer | 1,739 | 28 | 42 |
 
-The designed trunk brings every tap's registers within 0.2 ns of the
-slowest tap, and the slowest are the vote banks' gated trees: a bank's 315
-gated registers span up to 1,900 um of the channel, and their trees take
-1.4 to 2.7 ns behind the gate. [runs/09_clock_trunk.rst](runs/09_clock_trunk.rst)
-records the trunk's runs, and [signoff/pending](signoff/pending) lists the
-missed aims.
+The kit-update ECOs end 0.019 and 0.016 ns over the insertion aim: the
+update's wire capacitance slows the trees that the frozen layouts balanced
+at 4.370 and 4.372 ns. The aims are met on both frozen layouts, and the
+ECOs' figures stand in [signoff/pending](signoff/pending).
 
 ### Cells as placed
 
 `flow/cell_kinds.py` splits the placed cells by the step that added them.
 The plan gave about 36,000 cells. Synthesis with the two fit engines that
-the first synthesis set (`FIT_ENGINES` = 2) gives 33,524, and the layout
-adds 10,693 cells (32%) to that in run 69, against 10,190 (30%) in run 56. Nothing is padded and no
-function is cut to meet the plan's figure.
+the first synthesis set (`FIT_ENGINES` = 2) gives 33,524. Nothing is padded
+and no function is cut to meet the plan's figure.
 
-| Kind | Run 56, stock tree | Run 69, designed trunk |
+| Kind | Run 69, release 1.0 | Run 78, release 1.1 |
 |---|---|---|
-| synthesized logic | 33,338 | 33,523 |
-| repair buffers, and logic rebuilt by repair | 5,818 and 277 | 5,500 and 0 |
-| clock tree | 2,331 | 1,936 |
-| clock delay buffers of the trunk | | 585 |
-| hold buffers | 1,161 | 1,739 |
+| synthesized logic | 33,523 | 32,566 |
+| logic rebuilt by repair | 0 | 1,756 |
+| repair buffers | 5,500 | 4,506 |
+| scan enable tree | | 408 |
+| clock tree | 1,936 | 1,893 |
+| clock gate copies | | 162 |
+| clock delay buffers of the trunk | 585 | 114 |
+| hold buffers | 1,739 | 28 |
 | spares, with their ties | 360 | 360 |
 | SRAM pin drivers | 128 | 128 |
-| antenna diodes and repair cells | 108 and 88 | 112 and 78 |
-| port buffers, and hold cells at inputs | 65 | 173 and 43 |
+| antenna diodes and repair cells | 112 and 78 | 87 and 99 |
+| port buffers, and hold cells at inputs | 173 and 43 | 173 and 43 |
 | ties | 40 | 40 |
-| **placed, as sign-off counts them** | **43,714** | **44,217** |
+| **placed, as sign-off counts them** | **44,217** | **42,363** |
 
-The trunk took 190 cells more than the stock tree, 585 of them delay
-buffers that hold every tap back to the slowest. It did not lower the hold
-buffers: 1,441 of its 1,739 came from the hold repair on the global routes, which found 9 endpoints under its 0.05 ns margin and left the worst at +0.110 ns (run 58, with the stock tree, put 833 there for one endpoint). 778 of the pins that the hold buffers drive are scan inputs, the shift path from a flip-flop to its chain neighbour, whose clock skew the trunk does not lower where the two hang on different leaves. Ordering each chain by clock leaf, and a hold margin on the global routes nearer the aim, would lower the count; neither was tried.
+Release 1.1 places 1,854 cells fewer (4.2%). The hold buffers fell because
+the hold repair now pads only the paths that miss its margin and the chains
+shift between neighbours on one clock leaf; the delay buffers because the
+gate copies removed the slow gated trees that every tap waited for, and the
+trunk shares its delays. The repair's setup step rebuilt more logic (1,756
+cells in place of 957 synthesized ones) on the new tree, and this was not
+examined further. The power fell from 154 mW to 152 mW and the
+clock's share from 27.1 mW to 25.1 mW on the same workload.
 
 ## Status
 
-Release 1.0 is **signed off** for both layouts (run 69). The ECO holds every
-unchanged cell in place and was signed off with the updated Liberty and the
-updated extraction rules, which `eco/kit_update.py` makes from the installed
-kit at build time. The six own checks passed: the scan shift simulation
-through the nine chains of the frozen and the ECO netlists, the comparison of
-every macro, pin, row and the outline of the ECO with the frozen DEF, the
-count of banned cells in the ECO's netlist (none), the four-state simulation
-and the clock report. `make handoff` wrote every view of both layouts from
-run 69's build, and `signoff run --release` passed on both configurations. CI (`.ci/run` with an empty HOME) passed its six steps on a
-clean clone of commit 1ff06a5 in 8 minutes.
+Release 1.1 is **signed off** for both layouts (run 78), as release 1.0 was
+(run 69). The ECO holds every unchanged cell in place and was signed off with
+the updated Liberty and the updated extraction rules, which
+`eco/kit_update.py` makes from the installed kit at build time. The six own
+checks passed: the scan shift simulation through the nine chains of the
+frozen and the ECO netlists, with every link of each chain checked against
+the chain file, the comparison of every macro, pin, row and the outline of
+the ECO with the frozen DEF, the count of banned cells in the ECO's netlist
+(none), the four-state simulation and the clock report. `make handoff` wrote every view of both layouts from run 78's build in 1 minute 38 seconds, the scan chain descriptions among them. CI (`.ci/run` with an empty HOME) passed its six steps on a clean clone of commit fe27db1 in 10 minutes, beside run 78's sign-off.
 
 RTL freeze is declared at commit 99bf702. Synthesis of that RTL measured
 415,929 um2 of standard cells, and scan adds 56,743 um2, so with the macros'
@@ -116,31 +143,45 @@ test.
 Closed: the specification, interface and design review; the reference model
 and the generated cases; the full-size RTL; the testbench with ten runs,
 coverage and mutants in CI; constraints by mode; the flow to GDS with scan
-stitching, a buffer at every port by a stage of its own, spare cells, a clock
-trunk designed from the floorplan, routing and a routed repair; the
-kit-update ECO as a script on the frozen routed database with its own
-sign-off configuration; the hand-off views; the flow through global
-placement in CI with the equivalence check, sign-off's early checks and the
-floorplan and scan check; the scan shift simulation through the chains of
-both netlists and the four-state simulation; the margins of hold and
-clock-pin slew on two layouts, and of setup on the kit update's wires on
-the released one.
+stitching and chains ordered by clock leaf, a planned scan enable tree, a
+buffer at every port by a stage of its own, spare cells, clock gate copies
+and a clock trunk designed from the floorplan, routing and a routed repair;
+the kit-update ECO as a script on the frozen routed database with its own
+sign-off configuration; the hand-off views with the scan chain description;
+the flow through global placement in CI with the equivalence check,
+sign-off's early checks and the floorplan and scan check; the scan shift
+simulation through the chains of both netlists and the four-state
+simulation; every closure aim above on two layouts.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or below:
 
-- The mean clock insertion at ss is 5.47 ns (6.22 ns on the second layout)
-  against the aim of 4.5 ns, since the vote banks' gated trees are the
-  slowest taps and every other tap is held back to them. Cloning each bank's
-  clock gate beside each cluster of its registers, or placing those
-  registers nearer each other, would shorten them; neither was done.
-- The functional port registers lie within 0.28 ns of the mean, but within
-  0.43 ns on the second layout, against the aim of 0.40 ns (sign-off's bar
-  is 0.5 ns).
-- Global routing ends 99 tracks over its adjusted capacity on 97 gcell
-  edges, all with free tracks, tightest in the south field, where the
-  target is none. Detailed routing closes with no violation.
-  [runs/06_freeze.rst](runs/06_freeze.rst) records the studies.
-- Hold buffers rose from 1,161 to 1,739 with the trunk (see Cells as placed).
+- The kit-update ECOs read a mean clk insertion at ss of 4.519 ns (run 78)
+  and 4.516 ns (run 76, seed 2), just over the aim of 4.5 ns that both
+  frozen layouts meet, since the update's wire capacitance slows their
+  trees.
+- Global routing ends 47 tracks over its adjusted capacity on 47 gcell
+  edges (99 on 97 in release 1.0, 166 on 160 on the second layout), all
+  with free tracks, half of the listed edges in the south field around the
+  drift unit's lookup multiplexer. Detailed routing closes with no
+  violation on both layouts. Padding that unit's cells cut the overflow to
+  25 tracks but cost 0.55 ns of setup and the hold margin (run 74), and was
+  not kept.
+- The port buffers do not stay at their pins. The port stage puts each
+  within 16.7 um of its pin, but they are not fixed in place, and the clock
+  tree stage's legalization moves most of them: in release 1.1's final
+  layout 140 of 164 stand more than 5 um from there, the farthest
+  (`reg_wdata[9]`) 222 um, and release 1.0's layout had 131, up to 127 um.
+  Sign-off's port timing passes; holding them FIRM after the port stage
+  was not tried.
+- The project's own equivalence check proves the placed netlist ahead of
+  the clock gate copies. On the stitched netlist with the copies it ends
+  with no answer, since it finds no partner in the RTL for a copy's latch;
+  sign-off's equivalence and RTL checks prove the final netlist with them.
+- 4,506 repair buffers remain, 10.6% of the placed cells. In release 1.0's
+  count about 530 sat behind weak gates on short nets and 650 drove only
+  another repair buffer, which sizing before buffering would avoid; the
+  reset tree (196) and the SRAM write data (about 520) stay by design
+  ([runs/10_recovery.rst](runs/10_recovery.rst), section Repair buffers).
 - The flow's own extraction reads a 0.05 ns hold miss at ff from the bus
   entry to the midway register that sign-off's extraction does not (run
   51); the hand-off views use sign-off's.
@@ -174,7 +215,8 @@ integration, with the hand-off views, in
 | `make check-place` | synthesis through global placement, with the floorplan and scan check |
 | `make signoff` | the whole flow to GDS and the kit-update ECO, then both sign-offs and the project's own checks |
 | `make kit-eco` | the kit-update ECO on the frozen routed database |
-| `make handoff` | after `make signoff`: databases, GDS, LEF, Liberty and SPEF of each corner, netlists and constraints of both layouts, and the ECO's cell changes |
+| `make handoff` | after `make signoff`: databases, GDS, LEF, Liberty and SPEF of each corner, netlists, constraints and scan chain descriptions of both layouts, and the ECO's cell changes |
+| `make congestion-map`, `make repair-causes` | the global route's congestion map in `runs/`, and the repair buffers by stage, cause and unit |
 | `make own-checks` | the scan shift simulation of both netlists, the ECO's comparison of macros, pins and outline with the frozen layout, its count of banned cells, the four-state simulation and the clock report |
 | `python3 tests/gen_cases.py` | regenerates the testbench's case files from the reference model |
 
