@@ -407,7 +407,13 @@ its first 10 minutes. Its verdicts::
     own checks: 6 passed, 0 failed
 
 ``signoff run --release`` then ran in the same build folder, each
-configuration with an ``--out`` folder of its own, one after the other.
+configuration with an ``--out`` folder of its own. The frozen layout's run
+took 49m29.884s and ended::
+
+    SIGNOFF PASS kasos_tpg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The ECO's run was started while the frozen run's last check, the DRC deck,
+was still running alone, so that both could end within the session.
 
 What failed or was not run: the project's equivalence check ends without
 an answer on the stitched netlist with the gate copies, since it finds no
