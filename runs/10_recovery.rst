@@ -413,7 +413,10 @@ took 49m29.884s and ended::
     SIGNOFF PASS kasos_tpg: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The ECO's run was started while the frozen run's last check, the DRC deck,
-was still running alone, so that both could end within the session.
+was still running alone, so that both could end within the session. It took
+51m22.379s and ended::
+
+    SIGNOFF PASS kasos_tpg-kit_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 What failed or was not run: the project's equivalence check ends without
 an answer on the stitched netlist with the gate copies, since it finds no

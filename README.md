@@ -37,9 +37,10 @@ views now include the scan chain description.
 Run 78, `make signoff` from a clean checkout of fe27db1 (105 minutes on 8
 threads), gave SIGNOFF PASS for the frozen layout (29 checks passed)
 and for its kit-update ECO (30 checks passed), and the six own
-checks passed. `signoff run --release` then ran on the same build, one
-configuration after the other, and [runs/10_recovery.rst](runs/10_recovery.rst)
-gives its verdicts. The figures below come from run 78 unless a row names
+checks passed. `signoff run --release` on the same build then gave SIGNOFF
+PASS for both configurations (30 checks for the frozen layout and 31 for the
+ECO, the `record` check among them), as
+[runs/10_recovery.rst](runs/10_recovery.rst) records. The figures below come from run 78 unless a row names
 another run.
 
 ## Targets and results
