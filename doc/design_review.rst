@@ -4,7 +4,8 @@ Kasos-TPG design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets, and reported faults that they could show.
-A second review of the plan added DR-16 to DR-19. Each row gives the failing
+A second review of the plan added DR-16 to DR-19, and the review of the
+release 2.0 change, side resolution in the fit, added DR-21 to DR-25. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run that
 covers it. Runs named ``+test=...`` are runs of the top-level testbench.
 
@@ -183,3 +184,49 @@ covers it. Runs named ``+test=...`` are runs of the top-level testbench.
        beside the tables when its candidate starts. The change keeps every
        cycle of the schedule.
      - the 14 testbench runs; runs 19 and 46 of the layout record
+   * - DR-21
+     - With the stub latency moved to 351 and three fit engines, which the
+       statement of work allows, slot 2 leaves at cycle 353, one past 352.
+     - serious
+     - ``L`` is 350 and ``L + FIT_ENGINES - 1`` must not pass 352. The RTL
+       checks it at elaboration and the model when it is built.
+     - elaboration with ``FIT_ENGINES`` 1, 2, 3 and 4 (4 fails); the model's
+       unit tests; the latency check of ``+test=workload``
+   * - DR-22
+     - On one multiplier the sides are known about 24 cycles after the sums,
+       since the comparison also needs ``P1 z_i`` and the fit's sums wait for
+       the last side, against 16 spare cycles in the engine's window.
+     - serious
+     - ``P1 z_i`` is formed by shifts and adds, a second 11 by 12-bit
+       multiplier forms ``D w_i`` and two of the cofactors, ``C22`` is taken
+       from ``D``, and the specification gives the engine's schedule step by
+       step, ending at step 56 with ``L`` at 350.
+     - the engine's window assertion in every testbench run; placed timing of
+       the engine at ss in run 80 of the layout record
+   * - DR-23
+     - With hits in only two layers the line through the wires passes through
+       each layer's mean wire, so a hit alone in its layer ties (z = 0, 0, 1
+       and w = 300, 556, 428 give D = 2, P0 = 856, P1 = 0 and a tie on the
+       third hit), and collinear wires tie on every hit.
+     - minor
+     - A second step fits the line to the positions chosen in step 1 and
+       resolves again, keeping the step-1 side on a tie. The model counts the
+       ties of each step.
+     - ``+test=sides`` (a tie in each step, collinear wires); the workload's
+       scores
+   * - DR-24
+     - Two engines that grow by 1,500 to 2,500 cells each take synthesis to
+       about 36,500 to 38,500 cells and the starting utilization above 44% on
+       the outline of release 1.x.
+     - minor
+     - No change to the function. The outline, pins and die area stay those
+       of release 1.x, and the README gives the measured cell count and
+       starting utilization.
+     - synthesis and placement of release 2.0
+   * - DR-25
+     - An eight-hit track casting 16 votes into one bin would saturate its
+       4-bit count.
+     - none
+     - None needed: the right vote of a row is suppressed when it falls in
+       the left vote's bin, so a bin counts each hit once and never passes 8.
+     - ``+test=votes``

@@ -175,11 +175,11 @@ Stub output
 
 If ``hit_sof`` for a frame is sampled at rising edge ``n`` (or the free-running
 phase starts the frame there), stub slot ``e`` of that frame (``e`` from 0 to
-``FIT_ENGINES - 1``) is on the port at rising edge ``n + 344 + e``. In that cycle
+``FIT_ENGINES - 1``) is on the port at rising edge ``n + 350 + e``. In that cycle
 ``stub_valid`` is high when fit engine ``e`` made a stub for the frame, and
 ``stub_data`` holds it. In every other cycle ``stub_valid`` is low and
 ``stub_data`` is zero. The latency is identical for every frame, and the
-largest is 344 + ``FIT_ENGINES`` - 1 cycles, at most 346.
+largest is 350 + ``FIT_ENGINES`` - 1 cycles, at most 352.
 
 Register port
 -------------

@@ -4,7 +4,7 @@ Kasos-TPG specification
 Kasos-TPG finds straight track stubs in the hits of one drift-tube chamber
 station. Hits enter on the west edge, are voted into eight Hough histograms
 held in eight SRAM macros, and the best peaks are fitted and leave on the east
-edge as 64-bit stubs, exactly 344 cycles (plus the stub slot) after their frame
+edge as 64-bit stubs, exactly 350 cycles (plus the stub slot) after their frame
 began. The block runs on one 80.16 MHz clock (``clk``, 12.475 ns), two cycles
 per bunch crossing, so a frame of 64 crossings is 128 cycles. A slow register
 port on its own asynchronous 20 MHz clock (``reg_clk``) loads the tables and
@@ -55,8 +55,9 @@ Units and pipeline
      - 800
    * - Fit engine (``FIT_ENGINES``, 1 to 3, default 2)
      - ``kasos_fit_engine``, ``kasos_reciprocal``
-     - gathers a candidate's hits and solves the least-squares fit
-     - 2 x 5,500
+     - gathers a candidate's hits, resolves their sides and solves the
+       least-squares fit
+     - 2 x 7,500
    * - Frame schedule and stub output
      - ``kasos_frame_schedule``, ``kasos_stub_output``
      - fixed events of each frame, stub slots
@@ -264,15 +265,56 @@ Fit
 
 The engine reads the frame's hits from the frame buffer in acceptance order.
 For candidate ``(k, s, b)`` a hit is gathered when hypothesis ``k`` is valid
-for it and its left or its right intercept in row ``s`` falls in bin ``b``. When
-both do, the left side is used. A gathered hit gives ``z`` (its layer),
-``sigma`` (its side) and ``y = u'`` of that side.
+for it and its left or its right intercept in row ``s`` falls in bin ``b``.
+Positions in the fit are taken from the start of the bin, ``v = u - 1024 b``,
+so a gathered hit ``i`` keeps its layer ``z_i``, its wire position ``w_i`` (the
+intercept of the wire itself, ``256 w + STAGGER + ROW_OFFSET - 1024 b``), its
+distance ``d_i`` and which of its sides fall in the bin. A hit with one side in
+the bin takes that side. A hit with both sides in the bin is ambiguous, and its
+side is resolved from the candidate's own hits before the fit.
 
 A fit needs at least three gathered hits in at least two layers; otherwise the
-candidate gives no stub and ``FIT_REJECTED`` counts it. The engine forms the
-sums ``N``, ``Z = sum z``, ``Q = sum sigma``, ``ZZ = sum z^2``, ``ZQ = sum z
-sigma``, ``Y = sum y``, ``ZY = sum z y`` and ``QY = sum sigma y``, and the normal
-equations ``A p = r`` with::
+candidate gives no stub and ``FIT_REJECTED`` counts it.
+
+Side resolution
+~~~~~~~~~~~~~~~
+
+The ambiguous hits are resolved in two steps, each against the least-squares
+line over the layers through a set of positions ``x_i``, which is formed
+without a division::
+
+    N = number of hits, Z = sum z_i, ZZ = sum z_i^2, D = N ZZ - Z^2
+    X = sum x_i, ZX = sum z_i x_i
+    P0 = ZZ X - Z ZX, P1 = N ZX - Z X
+    line at layer z = (P0 + P1 z) / D
+
+``D`` is positive for three hits in two layers. For each ambiguous hit the
+engine forms the test ``t_i = P0 + P1 z_i - D w_i``, which has the sign of the
+line's distance from the wire at the hit's layer.
+
+1. The first line is fitted to the wires of all gathered hits (``x_i = w_i``).
+   An ambiguous hit takes the right side when ``t_i > 0`` and the left side
+   when ``t_i <= 0``.
+2. The second line is fitted to the positions chosen in step 1 (``x_i = w_i -
+   d_i`` on the left, ``w_i + d_i`` on the right, the hits with one side in the
+   bin included). An ambiguous hit takes the right side when ``t_i > 0``, the
+   left side when ``t_i < 0``, and keeps its step-1 side when ``t_i = 0``.
+
+The wire positions do not depend on the drift distances, so a wrong time-zero
+hypothesis does not move the first line. A tie arises whenever the wires lie on
+a line, for example for a hit alone in its layer when the hits lie in two
+layers. Note that the second line passes close to a hit's own chosen position
+when the hit weighs heavily in the fit (exactly through it for a hit alone in
+its layer among two layers), so step 2 seldom overturns such a hit's step-1
+side.
+
+Least-squares fit
+~~~~~~~~~~~~~~~~~
+
+A gathered hit then gives ``z`` (its layer), ``sigma`` (its side after step 2)
+and ``y = w + sigma d``. The engine forms the sums ``N``, ``Z``, ``Q = sum
+sigma``, ``ZZ``, ``ZQ = sum z sigma``, ``Y = sum y``, ``ZY = sum z y`` and ``QY
+= sum sigma y``, and the normal equations ``A p = r`` with::
 
     A = | N   Z   Q  |     r = | Y  |
         | Z   ZZ  ZQ |         | ZY |
@@ -293,10 +335,11 @@ With the cofactors of the symmetric matrix::
     n1  = C01 r0 + C11 r1 + C12 r2
     n2  = C02 r0 + C12 r1 + C22 r2
 
-``det`` is never negative. A zero determinant gives no stub and is counted in
-``FIT_SINGULAR``. Otherwise the reciprocal of ``det`` comes from a second
-piecewise-linear unit, with 32 segments over a mantissa in [1, 2) (the same
-method as the drift relation, with a fixed table)::
+``C22`` equals ``D`` in both forms of the matrix. ``det`` is never negative. A
+zero determinant gives no stub and is counted in ``FIT_SINGULAR``. Otherwise
+the reciprocal of ``det`` comes from a second piecewise-linear unit, with 32
+segments over a mantissa in [1, 2) (the same method as the drift relation, with
+a fixed table)::
 
     p    = floor(log2(det))                 # 0 to 14
     mt   = det << (14 - p)                  # 16384 to 32767
@@ -312,10 +355,131 @@ where ``TZERO_SCALE`` is the inverse drift velocity in time units per position
 unit with eight fractional bits, and ``t0 = 128 k + delta``. The position,
 slope and time-zero are saturated to the widths of their stub fields.
 
-The sums are small: ``N`` at most 8, ``ZZ`` at most 392, ``Y`` at most 8,184,
-``ZY`` at most 57,288, every cofactor fits 14 signed bits, ``det`` at most
-25,088 and every ``nj`` fits 32 signed bits. The reference model checks these
-bounds on every fit it makes.
+Bounds
+~~~~~~
+
+Every quantity below is an integer whose range follows from the bin width
+(1024), the largest distance (255) and at most eight hits in layers 0 to 7. The
+reference model checks each bound on every fit it makes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Range
+     - Width
+   * - ``w_i``
+     - -255 to 1,278
+     - 12 bits signed
+   * - ``D``
+     - 1 to 784 (four hits in layer 0 and four in layer 7)
+     - 10 bits unsigned
+   * - ``D w_i``
+     - -199,920 to 1,001,952
+     - 21 bits signed
+   * - step 1 ``X``, ``ZX``
+     - -2,040 to 10,224, and -14,280 to 71,568
+     - 15 and 18 bits signed
+   * - step 1 ``P0``, ``P1``
+     - magnitude at most 4,807,488 and 686,784
+     - 24 and 21 bits signed
+   * - step 2 ``X``, ``ZX``
+     - 0 to 8,184, and 0 to 57,288
+     - 14 and 17 bits signed
+   * - step 2 ``P0``, ``P1``
+     - magnitude at most 3,208,128 and 458,304
+     - 23 and 20 bits signed
+   * - test ``t_i``, both steps
+     - magnitude at most 3,835,961
+     - 23 bits signed
+   * - ``N``, ``ZZ``, ``Y``, ``ZY``
+     - at most 8, 392, 8,184 and 57,288
+     - 4, 9, 13 and 16 bits unsigned
+   * - cofactors, ``det``, ``nj``
+     - ``det`` at most 25,088
+     - 14 bits signed, 15 bits unsigned, 32 bits signed
+
+The bound on ``t_i`` needs one step of argument. The line's value at a hit's
+own layer is a weighted sum of the positions whose weights are a row of the
+fit's hat matrix, and the squares of such a row sum to at most 1, so the
+weights' magnitudes sum to at most the square root of 8. Hence ``|P0 + P1 z_i|``
+is at most ``2.83 D max|x|``, which is 2,834,009 in step 1, and ``t_i`` fits 23
+bits. The engine forms ``P0 + P1 z_i`` and ``t_i`` in 24-bit two's complement,
+which is exact because the result fits. ``P1 z_i`` is formed by shifts and
+adds, since ``z_i`` has three bits.
+
+Engine schedule
+~~~~~~~~~~~~~~~
+
+The selector hands a candidate to its engine at cycle 287 of the frame. Engine
+step ``j`` is cycle ``287 + j``, and the schedule is the same for every
+candidate. The engine has one 17-bit by 18-bit multiplier with an accumulator
+(a product issued in step ``j`` is in the accumulator at the end of step ``j +
+1``, so a sum of products issued from step ``j`` is taken at step ``j + 2``
+after the last) and a second 11-bit by 12-bit signed multiplier whose product is
+registered in the step it is issued. The engine keeps its gathered hits in a
+store of eight entries.
+
+.. list-table:: Engine schedule
+   :header-rows: 1
+
+   * - Steps
+     - Main multiplier
+     - Second multiplier and other work
+   * - 1 to 8
+     -
+     - read hits 0 to 7 from the frame buffer
+   * - 3 to 10
+     -
+     - gather a hit, write the store, add to ``N``, ``Z``, ``ZZ``, ``D`` and
+       the step-1 ``X``, ``ZX``
+   * - 11
+     - ``ZZ X``
+     - reject the fit (``FIT_REJECTED``) or go on; ``D w_0``
+   * - 12 to 14
+     - ``- Z ZX``, ``N ZX``, ``- Z X``; take step-1 ``P0`` at 14
+     - ``D w_1`` to ``D w_3``
+   * - 15 to 18
+     - take step-1 ``P1`` at 16
+     - ``D w_4`` to ``D w_7``
+   * - 19
+     -
+     - step 1 for every ambiguous hit
+   * - 20
+     -
+     - sum the positions chosen in step 1 into the step-2 ``X`` and ``ZX``
+   * - 21 to 26
+     - ``ZZ X``, ``- Z ZX``, ``N ZX``, ``- Z X``; take step-2 ``P0`` at 24 and
+       ``P1`` at 26
+     -
+   * - 27
+     -
+     - step 2 for every ambiguous hit
+   * - 28
+     -
+     - form ``Q``, ``ZQ``, ``Y``, ``ZY``, ``QY`` and the one-sided flag
+   * - 29 to 34
+     - ``C02``, ``C11``, ``C12``, taken at 32, 34 and 36
+     - ``C00`` (29 and 30) and ``C01`` (31 and 32)
+   * - 35 to 37
+     - ``det``, taken at 39
+     -
+   * - 38 to 46
+     - ``n2``, ``n0``, ``n1``, taken at 42, 45 and 48
+     - the reciprocal of ``det`` (the singular check at 40)
+   * - 47 to 52
+     - ``q2``, ``q0``, ``q1`` with the reciprocal, taken at 50, 52 and 54
+     -
+   * - 53 and 54
+     - ``delta`` from ``q2`` and ``TZERO_SCALE``, taken at 56
+     - the result is held from cycle 344
+
+The engine's result must be ready by cycle 346, ``RESULT_CYCLE``, which leaves
+two spare steps. An assertion in every engine checks that no fit is still
+running then. The stub latency ``L`` is 350 cycles, and the last stub slot
+leaves at ``L + FIT_ENGINES - 1``, which must not pass cycle 352. The RTL checks
+this at elaboration and the model when it is built, so three engines are the
+most that the schedule allows.
 
 Frame phase and schedule
 ------------------------
@@ -347,9 +511,9 @@ separate modulo-3 counter, so that frames 255 and 0 never share a slot.
    * - selector reads the hold entries (S)
      - 280
    * - fit engines finish, and hold their results
-     - 340
+     - 346
    * - stub slot e is sampled at the port (L + e)
-     - 344 + e
+     - 350 + e
 
 The worst vote case is a frame whose eight hits come in cycles 0 to 7 behind a
 frame whose eight hits came in cycles 120 to 127: the queue then holds up to 15
@@ -358,7 +522,7 @@ began. An assertion in each bank checks that every close arrives before cycle
 S of its frame. Every later step runs on the fixed schedule, so these events
 are exactly 128 cycles apart for consecutive frames, each engine holds at most
 one result, and the frame buffer needs three slots: frame f's hits are read
-until cycle 340 and frame f+3 writes its first hit at cycle 384 or later.
+until cycle 346 and frame f+3 writes its first hit at cycle 384 or later.
 
 Resets and modes
 ----------------

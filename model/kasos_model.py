@@ -6,8 +6,9 @@ import math
 
 FRAME_CYCLES = 128
 SELECT_CYCLE = 280
-FIT_DONE_CYCLE = 340
-STUB_CYCLE = 344
+FIT_DONE_CYCLE = 346
+STUB_CYCLE = 350
+LATENCY_LIMIT = 352
 HYPOTHESES = 8
 ROWS = 8
 LAYERS = 8
@@ -275,19 +276,71 @@ def unpack_stub(word):
 
 
 def gather(config, hits, candidate):
-    """Hits of a candidate as (index, z, sigma, y), left side first."""
+    """Hits of a candidate as (index, z, w, d, sides), w relative to the bin."""
     gathered = []
+    start = 1024 * candidate.bin
     for index, hit in enumerate(hits):
         distance = drift_distance(config.drift_table, hit.time, candidate.bank,
                                   config.max_drift_time)
         if distance is None:
             continue
-        for side in (-1, +1):
-            u = intercept(config, hit, candidate.row, side, distance)
-            if vote_bin(u) == candidate.bin:
-                gathered.append((index, hit.layer, side, u & 0x3FF))
-                break
+        sides = tuple(side for side in (-1, +1)
+                      if vote_bin(intercept(config, hit, candidate.row, side, distance))
+                      == candidate.bin)
+        if sides:
+            w = intercept(config, hit, candidate.row, 0, distance) - start
+            gathered.append((index, hit.layer, w, distance, sides))
     return gathered
+
+
+def line_test(hits, positions, n, Z, ZZ, D):
+    """Sign of P0 + P1 z - D w for each hit, with the line fitted to positions."""
+    X = sum(positions)
+    ZX = sum(z * x for (_, z, _, _, _), x in zip(hits, positions))
+    P0 = ZZ * X - Z * ZX
+    P1 = n * ZX - Z * X
+    tests = []
+    for _, z, w, _, _ in hits:
+        fitted = P0 + P1 * z
+        tests.append((fitted > D * w) - (fitted < D * w))
+    return tests, (X, ZX, P0, P1)
+
+
+def resolve(hits, n, Z, ZZ, rule="resolve"):
+    """Side of each gathered hit, with the figures of both steps."""
+    D = n * ZZ - Z * Z
+    fixed = [sides[0] if len(sides) == 1 else None for _, _, _, _, sides in hits]
+    if rule == "left":
+        return [side if side is not None else -1 for side in fixed], {}
+
+    # step 1: line through the wires, left on a tie
+    tests, step1 = line_test(hits, [w for _, _, w, _, _ in hits], n, Z, ZZ, D)
+    first = [side if side is not None else (+1 if test > 0 else -1)
+             for side, test in zip(fixed, tests)]
+    ties1 = [side is None and test == 0 for side, test in zip(fixed, tests)]
+
+    # step 2: line through the chosen positions, a tie keeps step 1
+    positions = [w + side * d for (_, _, w, d, _), side in zip(hits, first)]
+    tests, step2 = line_test(hits, positions, n, Z, ZZ, D)
+    second = [side if side is not None else (first[i] if test == 0 else test)
+              for i, (side, test) in enumerate(zip(fixed, tests))]
+    ties2 = [side is None and test == 0 for side, test in zip(fixed, tests)]
+
+    # check the bounds of the specification
+    X1, ZX1, P01, P11 = step1
+    X2, ZX2, P02, P12 = step2
+    assert 0 < D <= 784
+    assert all(-255 <= w <= 1278 and fits_signed(D * w, 21) for _, _, w, _, _ in hits)
+    assert -2040 <= X1 <= 10224 and -14280 <= ZX1 <= 71568
+    assert 0 <= X2 <= 8184 and 0 <= ZX2 <= 57288
+    assert fits_signed(P01, 24) and fits_signed(P11, 21)
+    assert fits_signed(P02, 23) and fits_signed(P12, 20)
+    assert all(fits_signed(P01 + P11 * z - D * w, 23) and fits_signed(P02 + P12 * z - D * w, 23)
+               for _, z, w, _, _ in hits)
+    figures = {"D": D, "step1": step1, "step2": step2, "first": first, "second": second,
+               "ties1": ties1, "ties2": ties2,
+               "ambiguous": [side is None for side in fixed]}
+    return second, figures
 
 
 def aliased(config, hits, candidate):
@@ -305,16 +358,26 @@ def aliased(config, hits, candidate):
     return found
 
 
-def fit(config, hits, candidate, frame=0):
+def fit(config, hits, candidate, frame=0, rule="resolve"):
     """Fit of one candidate; returns (status, stub word or None, details)."""
     k, row, bin = candidate.bank, candidate.row, candidate.bin
-    gathered = gather(config, hits, candidate)
-    details = {"gathered": gathered, "aliased": aliased(config, hits, candidate)}
+    found = gather(config, hits, candidate)
+    details = {"aliased": aliased(config, hits, candidate)}
+    details["gathered"] = [(index, z, sides[0], w + sides[0] * d)
+                           for index, z, w, d, sides in found]
 
     # reject too few hits or one layer
-    n = len(gathered)
-    if n < 3 or len({z for _, z, _, _ in gathered}) < 2:
+    n = len(found)
+    if n < 3 or len({z for _, z, _, _, _ in found}) < 2:
         return "rejected", None, details
+
+    # resolve the ambiguous sides
+    Z = sum(z for _, z, _, _, _ in found)
+    ZZ = sum(z * z for _, z, _, _, _ in found)
+    sides, figures = resolve(found, n, Z, ZZ, rule)
+    gathered = [(index, z, side, w + side * d)
+                for (index, z, w, d, _), side in zip(found, sides)]
+    details.update(gathered=gathered, resolution=figures)
 
     # form the sums
     Z = sum(z for _, z, _, _ in gathered)
@@ -417,6 +480,9 @@ class KasosTPG:
     """The block at its ports, one call of step() for each rising edge of clk."""
 
     def __init__(self, fit_engines=FIT_ENGINES):
+        if not 1 <= fit_engines <= 3 or STUB_CYCLE + fit_engines - 1 > LATENCY_LIMIT:
+            raise ValueError(f"{fit_engines} fit engines: the last stub slot leaves after "
+                             f"cycle {LATENCY_LIMIT}")
         self.fit_engines = fit_engines
         self.config = Config((None,) * DRIFT_SEGMENTS, (None,) * LAYERS,
                              (None,) * (ROWS * LAYERS), fit_engines=fit_engines)
@@ -643,7 +709,7 @@ class KasosTPG:
                 frame.hits.append(Hit.from_word(hit_data))
                 self._count(REG_HITS_ACCEPTED)
 
-        # finish the fits of the frame at cycle 340
+        # finish the fits of the frame at cycle 346
         for frame in [f for f in self.in_flight if cycle - f.start == FIT_DONE_CYCLE]:
             self.in_flight.remove(frame)
             self._finish_frame(frame)
