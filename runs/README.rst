@@ -762,6 +762,15 @@ and macros.
      - as run 78
      - 0
      - 48%
+   * - 79
+     - 12_sizing
+     - placement, release 1.1 (weak drivers sized before repair; not kept)
+     - -0.981
+     - -1.118
+     - not run
+     - not run
+     - not run
+     - not read
 
 Runs 1 to 11 are the field studies of ``01_fields.rst`` and
 ``02_tracks.rst``; run 8 also stands for a variant with the fit engines in
