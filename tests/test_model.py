@@ -4,6 +4,8 @@ import sys
 from dataclasses import replace
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.kasos_model import (  # noqa: E402
@@ -118,10 +120,18 @@ def test_left_side_is_preferred():
 
 
 def test_singular_fit():
-    hits = [hit(0, 9, 200), hit(0, 10, 300), hit(1, 8, 100)]
+    # two hits on one wire tie in step 1 and both stay left of it
+    hits = [hit(0, 9, 200), hit(0, 9, 300), hit(1, 8, 100)]
     status, word, details = fit(FLAT, hits, Candidate(0, 0, 2, 3))
     assert [side for _, _, side, _ in details["gathered"]] == [-1, -1, 1]
     assert status == "singular" and word is None and details["det"] == 0
+
+
+def test_resolution_clears_a_singular_fit():
+    hits = [hit(0, 9, 200), hit(0, 10, 300), hit(1, 8, 100)]
+    status, word, details = fit(FLAT, hits, Candidate(0, 0, 2, 3))
+    assert [side for _, _, side, _ in details["gathered"]] == [1, -1, 1]
+    assert status == "stub" and details["det"] == 4
 
 
 def test_rejected_fits():
@@ -138,12 +148,54 @@ def test_two_sided_fit_moves_tzero():
             hit(2, 9, 128 + 2 * 136), hit(3, 9, 128 + 2 * 96)]
     status, word, details = fit(FLAT, hits, Candidate(1, 0, 2, 4))
     assert status == "stub" and not details["one_sided"]
+
+    # The line through the wires passes right of the last wire, and the line
+    # through the chosen positions keeps it there, so the fit misses the track.
     assert [(z, side, y) for _, z, side, y in details["gathered"]] == \
-        [(0, 1, 64), (1, 1, 104), (2, -1, 120), (3, -1, 160)]
+        [(0, 1, 64), (1, 1, 104), (2, -1, 120), (3, 1, 352)]
+    assert details["det"] == 56 and details["q"] == [-320, 1599, 959]
     fields = unpack_stub(word)
-    assert abs(fields["position"] - 16 * 52) <= 1
-    assert abs(fields["slope"] - 16 * 40) <= 1
-    assert abs(fields["tzero"] - (128 + 24)) <= 1
+    assert (fields["position"], fields["slope"], fields["tzero"]) == (-320, 1599, 247)
+
+
+def test_lone_hit_ties_in_step_1():
+    # wires at 300 and 556 in layer 0 and at 428 in layer 1
+    config = replace(FLAT, row_offset=(44, 172) + (0,) * 62)
+    hits = [hit(0, 9, 200), hit(0, 10, 300), hit(1, 9, 100)]
+    status, _, details = fit(config, hits, Candidate(0, 0, 2, 3))
+    resolution = details["resolution"]
+    assert resolution["ambiguous"] == [True, True, True]
+    assert resolution["D"] == 2
+    assert resolution["step1"] == (1284, 428, 856, 0)
+    assert resolution["ties1"] == [False, False, True]
+    assert resolution["first"] == [1, -1, -1]
+
+    # the second line passes through the lone hit's left position
+    assert resolution["step2"] == (1184, 378, 806, -50)
+    assert resolution["ties2"] == [False, False, False]
+    assert resolution["second"] == [1, -1, -1]
+    assert status == "stub"
+
+
+def test_step_2_tie_keeps_the_step_1_side():
+    # left positions 384 and 128 about a middle hit on its wire at 256
+    hits = [hit(0, 10, 256), hit(1, 9, 0), hit(2, 9, 256)]
+    status, _, details = fit(FLAT, hits, Candidate(0, 0, 2, 3))
+    resolution = details["resolution"]
+    assert resolution["ambiguous"] == [True, True, True]
+    assert resolution["D"] == 6
+    assert resolution["step1"] == (1024, 768, 2816, -768)
+    assert resolution["first"] == [-1, 1, -1]
+    assert resolution["step2"] == (768, 512, 2304, -768)
+    assert resolution["ties2"] == [False, True, False]
+    assert resolution["second"] == [-1, 1, -1]
+    assert status == "stub" and details["det"] == 16
+
+
+def test_engine_count_and_latency():
+    assert KasosTPG(fit_engines=3).fit_engines == 3
+    with pytest.raises(ValueError):
+        KasosTPG(fit_engines=4)
 
 
 def test_reciprocal_accuracy():
@@ -182,12 +234,12 @@ def setup_ops():
     return ops
 
 
-def test_stub_leaves_at_344():
+def test_stub_leaves_at_350():
     hits = [hit(layer, 8, 200 + 20 * layer).word() for layer in range(3)]
     ops = setup_ops() + [Op(OP_SEGMENT), Op(OP_IDLE, arg=5), drive(True, True, hits[0])]
     ops += [drive(True, False, word) for word in hits[1:]] + [Op(OP_IDLE, arg=400)]
     runner = run_ops(ops)
-    assert [(s.frame_cycle, s.cycle, s.slot) for s in runner.stubs] == [(5, 349, 0)]
+    assert [(s.frame_cycle, s.cycle, s.slot) for s in runner.stubs] == [(5, 355, 0)]
     assert unpack_stub(runner.stubs[0].word)["hits"] == 3
 
 
