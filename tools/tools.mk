@@ -12,6 +12,8 @@ LAYOUT_SDC_MISSES = WARNING STA-[0-9]{4}\].* not found
 
 # equivalence of a netlist with the RTL: netlist, output folder
 EQUIV_RUN = tools/equiv.sh
+# equivalence of the netlists before and after the clock gate copies: before, after, output folder
+EQUIV_GATES_RUN = tools/equiv_gates.sh
 
 # the tools' own versions, for the run record
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
