@@ -70,7 +70,7 @@ THREADS=$(ROUTE_THREADS) STAGE_IN=$(3) STAGE_OUT=$(2) $(LAYOUT_RUN_WIDE) $(1) 2>
 endef
 
 .PHONY: all kit synth cells floorplan pins grid taps scan place report picture \
-	check-place equiv-place signoff-early versions clean FORCE \
+	check-place equiv-place equiv-gates equiv-gates-fault signoff-early versions clean FORCE \
 	fields gates stitch ports spares cts chains repair groute route eco fill final gds pictures signoff signoff-quick equiv-final kit-margin \
 	kit-update kit-eco kit-eco-gds signoff-kit-eco handoff congestion-map repair-causes
 
@@ -492,6 +492,27 @@ kit-margin:
 equiv-place: $(PLACED).odb
 	$(EQUIV_RUN) $(PLACED).v $(BUILD)/equiv_place
 
+# Equivalence of the netlists before and after the clock gate copies, scan
+# shift included. Registers pair by name, and each copy must pair with its
+# original: same clock, enable and test enable up to buffering.
+equiv-gates: $(GATED).odb
+	$(EQUIV_GATES_RUN) $(PLACED).v $(GATED).v $(BUILD)/equiv_gates
+
+# the same check on the gates stage's netlist with one register moved to a copy
+# of another gate, which it must fail at that register
+GATE_FAULT = $(BUILD)/equiv_gates_fault
+equiv-gates-fault: $(GATED).odb
+	@mkdir -p $(GATE_FAULT)
+	python3 tests/equiv/gate_fault.py --netlist $(GATED).v --out $(GATE_FAULT)/fault.v --register-file $(GATE_FAULT)/register.txt
+	@register=$$(cat $(GATE_FAULT)/register.txt); \
+	if $(EQUIV_GATES_RUN) $(PLACED).v $(GATE_FAULT)/fault.v $(GATE_FAULT)/run | tee $(GATE_FAULT)/run.log; then \
+	  echo "equiv-gates-fault: FAIL, the check passed the moved register $$register"; exit 1; \
+	fi; \
+	if ! grep -qF "equiv-gates: differs at $$register:" $(GATE_FAULT)/run.log; then \
+	  echo "equiv-gates-fault: FAIL, the check failed without naming $$register"; exit 1; \
+	fi; \
+	echo "equiv-gates-fault: PASS, the check fails at the moved register $$register"
+
 # sign-off's early checks of the constraints and taps on the placed design
 signoff-early: $(PLACED).odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACED).def --out build/signoff_early -j 4
@@ -500,6 +521,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/kit $(SYNTH) $(LAYOUT) $(STAMPS) $(LOGS) $(BUILD)/equiv_place $(BUILD)/equiv_final
+	rm -rf $(BUILD)/kit $(SYNTH) $(LAYOUT) $(STAMPS) $(LOGS) $(BUILD)/equiv_place $(BUILD)/equiv_final \
+	  $(BUILD)/equiv_gates $(GATE_FAULT)
 
 FORCE:

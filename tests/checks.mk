@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-OWN_CHECKS = scan-sim scan-sim-eco eco-frozen eco-banned fourstate clock-report
+OWN_CHECKS = scan-sim scan-sim-eco eco-frozen eco-banned fourstate clock-report equiv-gates
 OWN_RESULTS = $(BUILD)/own_checks
 SCAN_CHAINS ?= $(LAYOUT)/scan_chains.txt
 SRAM_MODEL = tests/models/$(SRAM).v
