@@ -418,7 +418,8 @@ candidate. The engine has one 17-bit by 18-bit multiplier with an accumulator
 1``, so a sum of products issued from step ``j`` is taken at step ``j + 2``
 after the last) and a second 11-bit by 12-bit signed multiplier whose product is
 registered in the step it is issued. The engine keeps its gathered hits in a
-store of eight entries.
+store of eight entries, and tests four entries a step, the lower four in the
+first step of each test and the upper four in the next.
 
 .. list-table:: Engine schedule
    :header-rows: 1
@@ -442,44 +443,45 @@ store of eight entries.
    * - 15 to 18
      - take step-1 ``P1`` at 16
      - ``D w_4`` to ``D w_7``
-   * - 19
+   * - 19 and 20
      -
-     - step 1 for every ambiguous hit
-   * - 20
+     - step 1 for entries 0 to 3, then 4 to 7
+   * - 21
      -
      - sum the positions chosen in step 1 into the step-2 ``X`` and ``ZX``
-   * - 21 to 26
-     - ``ZZ X``, ``- Z ZX``, ``N ZX``, ``- Z X``; take step-2 ``P0`` at 24 and
-       ``P1`` at 26
+   * - 22 to 27
+     - ``ZZ X``, ``- Z ZX``, ``N ZX``, ``- Z X``; take step-2 ``P0`` at 25 and
+       ``P1`` at 27
      -
-   * - 27
+   * - 28 and 29
      -
-     - step 2 for every ambiguous hit
-   * - 28
+     - step 2 for entries 0 to 3, then 4 to 7
+   * - 30
      -
-     - form ``Q``, ``ZQ``, ``Y``, ``ZY``, ``QY`` and the one-sided flag
-   * - 29 to 34
-     - ``C02``, ``C11``, ``C12``, taken at 32, 34 and 36
-     - ``C00`` (29 and 30) and ``C01`` (31 and 32)
-   * - 35 to 37
-     - ``det``, taken at 39
+     - form ``Q``, ``ZQ``, ``Y``, ``ZY`` and the one-sided flag
+   * - 31 to 36
+     - ``C02``, ``C11``, ``C12``, taken at 34, 36 and 38
+     - ``C00`` (31 and 32, taken at 33) and ``C01`` (33 and 34, taken at 35);
+       ``QY`` one entry a step, from 31 to 38
+   * - 37 to 39
+     - ``det``, taken at 41
      -
-   * - 38 to 46
-     - ``n2``, ``n0``, ``n1``, taken at 42, 45 and 48
-     - the reciprocal of ``det`` (the singular check at 40)
-   * - 47 to 52
-     - ``q2``, ``q0``, ``q1`` with the reciprocal, taken at 50, 52 and 54
+   * - 40 to 48
+     - ``n2``, ``n0``, ``n1``, taken at 44, 47 and 50
+     - the reciprocal of ``det`` (the singular check at 42)
+   * - 49 to 54
+     - ``q2``, ``q0``, ``q1`` with the reciprocal, taken at 52, 54 and 56
      -
-   * - 53 and 54
-     - ``delta`` from ``q2`` and ``TZERO_SCALE``, taken at 56
-     - the result is held from cycle 344
+   * - 55 and 56
+     - ``delta`` from ``q2`` and ``TZERO_SCALE``, taken at 58
+     - the result is held from cycle 346
 
-The engine's result must be ready by cycle 346, ``RESULT_CYCLE``, which leaves
-two spare steps. An assertion in every engine checks that no fit is still
-running then. The stub latency ``L`` is 350 cycles, and the last stub slot
-leaves at ``L + FIT_ENGINES - 1``, which must not pass cycle 352. The RTL checks
-this at elaboration and the model when it is built, so three engines are the
-most that the schedule allows.
+The engine's result must be ready by cycle 346, ``RESULT_CYCLE``, which the
+last step meets exactly. An assertion in every engine checks that no fit is
+still running then. The stub latency ``L`` is 350 cycles, and the last stub
+slot leaves at ``L + FIT_ENGINES - 1``, which must not pass cycle 352. The RTL
+checks this at elaboration and the model when it is built, so three engines
+are the most that the schedule allows.
 
 Frame phase and schedule
 ------------------------

@@ -16,7 +16,7 @@ UNITS = OrderedDict([
     ("Vote bank (8)", (["g_bank"], 8 * 1300)),
     ("Frame buffer", (["u_frame_buffer"], 5000)),
     ("Selector", (["u_selector"], 800)),
-    ("Fit engine (2)", (["g_fit"], 2 * 5500)),
+    ("Fit engine (2)", (["g_fit"], 2 * 7500)),
     ("Frame schedule and stub output", (["u_frame_schedule", "u_stub_output"], 400)),
     ("Register port", (["u_reg_port", "u_regfile"], 1800)),
     ("Clocking and test", ([], 500)),

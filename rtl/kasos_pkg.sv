@@ -5,8 +5,9 @@ package kasos_pkg;
   localparam int FRAME_CYCLES = 128;
   localparam int MAX_HITS = 8;
   localparam int SELECT_CYCLE = 280;
-  localparam int RESULT_CYCLE = 340;
-  localparam int SLOT_CYCLE = 344;
+  localparam int RESULT_CYCLE = 346;
+  localparam int SLOT_CYCLE = 350;
+  localparam int LATENCY_LIMIT = 352;
 
   // histogram
   localparam int BANKS = 8;

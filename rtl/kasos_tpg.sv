@@ -29,6 +29,13 @@ module kasos_tpg #(
 
   localparam int E = FIT_ENGINES;
 
+  // The last stub slot leaves at SLOT_CYCLE + FIT_ENGINES - 1, which must not
+  // pass LATENCY_LIMIT, so the schedule takes at most three engines.
+  if (FIT_ENGINES < 1 || FIT_ENGINES > 3 || kasos_pkg::SLOT_CYCLE + FIT_ENGINES - 1 > kasos_pkg::LATENCY_LIMIT) begin : g_engines_check
+    $fatal(1, "kasos_tpg: FIT_ENGINES = %0d is out of 1 to 3, or its last stub slot at cycle %0d passes %0d",
+           FIT_ENGINES, kasos_pkg::SLOT_CYCLE + FIT_ENGINES - 1, kasos_pkg::LATENCY_LIMIT);
+  end
+
   // resets
   logic rst_n_sync;
   logic reg_rst_n_sync;
