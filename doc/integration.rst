@@ -107,6 +107,9 @@ keeps from later repair. Behind each ``hit_`` and ``scan_in`` input a
 the farthest buffer 16.7 um from its pin, but the clock tree stage then moved
 most of them, so that in both final layouts 128 of the 164 port buffers stand
 more than 20 um from their pins and the farthest (``reg_wdata[9]``) 236 um.
+Layouts after release 1.1 hold every buffer where the port stage puts it, and
+the flow's own checks fail a final or ECO layout in which one stands more
+than 20 um from its pin.
 Hold repair added cells behind the buffers of ``rst_n`` (two
 ``clkdlybuf4s50_1``) and of ten ``hit_data`` inputs. Each clock pin drives
 the ``clkbuf_16`` at the root of its trunk. The timing models give the

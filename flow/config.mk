@@ -127,6 +127,7 @@ export PORT_BUFFER = sky130_fd_sc_hd__buf_2
 export PORT_HOLD_CELL = sky130_fd_sc_hd__dlymetal6s4s_1
 export PORT_HOLD_PORTS = hit_* scan_in*
 export PORT_UNBUFFERED = clk reg_clk
+export PORT_BUFFER_MAX_DISTANCE = 20
 
 # spare cells: a cluster of gates and a flip-flop at each point of a grid over the core
 export SPARE_CELLS = sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 \

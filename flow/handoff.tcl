@@ -23,17 +23,22 @@ if {$::env(HANDOFF_MODE) eq "shift"} {
 
 } else {
 
+  # read sign-off's extraction of the corner, so that the views agree with its figures
+  read_spef $::env(HANDOFF_SPEF)
+
   # time the functional mode on the built tree, drivers left to the top level
   set timing_model 1
   read_sdc $::env(SDC_FUNC)
   set_propagated_clock [all_clocks]
 
-  # read sign-off's extraction of the corner, so that the views agree with its figures
-  read_spef $::env(HANDOFF_SPEF)
-  puts "handoff: $corner func, inputs undriven, setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
-
   # timing model, one corner a session, so that no corner's delays leak into another's
   write_timing_model -library_name ${design}_$corner $::env(HANDOFF_MODEL)
+
+  # give the inputs their drivers by reading the constraints again, so that the figures below match sign-off's
+  unset timing_model
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  puts "handoff: $corner func, setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
 
   # worst paths into and out of the macros, which rest on their typical view
   set macros [get_cells -hier -filter "ref_name == $::env(SRAM)"]
@@ -76,8 +81,6 @@ if {$::env(HANDOFF_MODE) eq "shift"} {
   if {$::env(HANDOFF_VIEWS)} {
     write_abstract_lef $out/$design.lef
     write_verilog -remove_cells $::env(FILL_CELLS) $out/$design.v
-    unset timing_model
-    read_sdc $::env(SDC_FUNC)
     write_sdc -digits 4 $out/$design.func.sdc
   }
 }

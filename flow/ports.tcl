@@ -104,11 +104,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports: $inputs inputs and $outputs outputs buffered at their pins, $held inputs with a hold cell"
 
-# keep them where they stand, out of the reach of later repairs
+# legalize them, then hold them where they stand, out of the reach of later repairs and legalizations
 global_connect
 detailed_placement
 foreach cell $cells {
   set_dont_touch [$cell getName]
+  $cell setPlacementStatus FIRM
 }
 
 # keep the scan enable tree's top cell from repair, now that its input is behind the pin's buffer
@@ -125,7 +126,9 @@ foreach bterm [$block getBTerms] {
   set cell [$block findInst $inst]
   if {$cell eq "NULL"} continue
   lassign [pin_point $bterm] x y
-  lassign [$cell getLocation] cx cy
+  set box [$cell getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
   set farthest [expr {max($farthest, abs($cx - $x) + abs($cy - $y))}]
 }
 puts "ports: farthest buffer [ord::dbu_to_microns $farthest] um from its pin"

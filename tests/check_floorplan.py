@@ -160,14 +160,45 @@ def transformed(box, origin, size, orient):
     raise Failed(f"orientation {orient} is not expected")
 
 
+def port_buffers(design, sizes, settings, required, check):
+    """Every buffered port's buffer, named as the port stage names it, near its pin."""
+    reach = number(settings, "PORT_BUFFER_MAX_DISTANCE")
+    unbuffered = set(settings.get("PORT_UNBUFFERED", "").split())
+    components = design["components"]
+    ports = sorted(name for name in design["pins"] if name not in unbuffered)
+    buffers = {port: "port_buffer_" + re.sub(r"[][]", "_", port).rstrip("_") for port in ports}
+    if not required and not any(name in components for name in buffers.values()):
+        print("note port buffers: none in this layout, which is ahead of the port stage", flush=True)
+        return
+    missing = [port for port in ports if buffers[port] not in components]
+    distances = []
+    for port in ports:
+        if port in missing:
+            continue
+        master, _, x, y, _ = components[buffers[port]]
+        if master not in sizes:
+            raise Failed(f"{master} is in no LEF file")
+        width, height = sizes[master]
+        _, pin_x, pin_y = design["pins"][port]
+        distances.append((abs(x + width / 2 - pin_x) + abs(y + height / 2 - pin_y), port))
+    far = [port for distance, port in distances if distance > reach]
+    farthest = max(distances, default=None)
+    check("port buffers", bool(ports) and not missing and not far,
+          f"{len(distances)} of {len(ports)} ports with their buffer, {len(far)} of them beyond {reach:.0f} um of the pin"
+          + (f", farthest {farthest[0]:.1f} um ({farthest[1]})" if farthest else "")
+          + (f", first without one {missing[0]}" if missing else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", default=str(Path(__file__).resolve().parent.parent / "flow" / "config.mk"))
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--signoff", default=str(Path(__file__).resolve().parent.parent / "signoff" / "kasos_tpg.toml"))
+    parser.add_argument("--port-buffers", action="store_true",
+                        help="check only the port buffers, which the layout must hold, as on a routed layout")
     args = parser.parse_args()
 
     failures = []
@@ -177,13 +208,25 @@ def main():
         if not ok:
             failures.append(name)
 
+    def summary():
+        print(f"check_floorplan: {len(failures)} failed" + (f": {', '.join(failures)}" if failures else ""))
+        return 1 if failures else 0
+
     try:
         settings = read_settings(args.settings)
         macro = settings.get("SRAM")
         print(f"check_floorplan: reading {args.def_file}", flush=True)
         design = read_def(args.def_file)
-        library = cells.read_liberty(args.lib)
         sizes, macro_pins = read_lef_sizes(args.lef)
+
+        # a routed layout gets the port buffer check alone, since its fillers and spares break the placement checks
+        if args.port_buffers:
+            port_buffers(design, sizes, settings, True, check)
+            return summary()
+
+        if not args.lib:
+            raise Failed("no Liberty file given")
+        library = cells.read_liberty(args.lib)
         if macro not in macro_pins:
             raise Failed(f"no LEF gives the pins of {macro}")
         components = design["components"]
@@ -345,12 +388,14 @@ def main():
                     far.append(f"{inst}/{pin} driven from {distance:.0f} um")
         check("limited pin drivers", counted == 8 * 20 and not far,
               f"{counted} limited SRAM pins, {len(far)} with no driver within {reach:.0f} um" + (f", first {far[0]}" if far else ""))
+
+        # port buffers, once the port stage has put them in
+        port_buffers(design, sizes, settings, False, check)
     except (Failed, OSError, KeyError) as error:
         print(f"FAIL input: {error}")
         return 1
 
-    print(f"check_floorplan: {len(failures)} failed" + (f": {', '.join(failures)}" if failures else ""))
-    return 1 if failures else 0
+    return summary()
 
 
 if __name__ == "__main__":

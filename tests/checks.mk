@@ -2,13 +2,14 @@
 
 include tools/checks.mk
 
-OWN_CHECKS = scan-sim scan-sim-eco eco-frozen eco-banned fourstate clock-report equiv-gates
+OWN_CHECKS = scan-sim scan-sim-eco eco-frozen eco-banned port-buffers port-buffers-eco fourstate clock-report equiv-gates
 OWN_RESULTS = $(BUILD)/own_checks
 SCAN_CHAINS ?= $(LAYOUT)/scan_chains.txt
 SRAM_MODEL = tests/models/$(SRAM).v
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SIM_TIMEOUT = 1200
 CLOCK_TIMEOUT = 600
+DEF_CHECK_TIMEOUT = 600
 
 # the final netlist, or the reordered one after the tree while there is none
 SCAN_NETLIST = $(or $(wildcard $(LAYOUT)/final.v),$(CHAINED).v)
@@ -38,6 +39,14 @@ eco-frozen: kit-eco
 # no cell that the kit update bans is left in the ECO's netlist
 eco-banned: kit-eco
 	python3 tests/eco/check_banned.py --netlist $(BUILD)/kit_eco/final.v --banned $(BUILD)/kit_update/banned.txt
+
+# every port buffer of the frozen layout near its pin
+port-buffers: final
+	timeout $(DEF_CHECK_TIMEOUT) python3 tests/check_floorplan.py --port-buffers --def $(FINAL).def --lef $(SC_LEF)
+
+# the same in the kit-update ECO's layout
+port-buffers-eco: kit-eco
+	timeout $(DEF_CHECK_TIMEOUT) python3 tests/check_floorplan.py --port-buffers --def $(BUILD)/kit_eco/final.def --lef $(SC_LEF)
 
 # outputs known from reset on, in the RTL and the synthesized netlist
 fourstate: synth
