@@ -330,11 +330,17 @@ module kasos_fit_engine
     end
   end
 
-  // entries past N are left from an earlier candidate
+  // Mark the entries written for this candidate, since those past N are left
+  // from an earlier one. A flag for each entry keeps the decode of N out of the
+  // sums over the chosen sides.
   logic [ENTRIES-1:0] in_store;
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_in_store
-    assign in_store[entry] = 4'(entry) < sum_n;
+  always_ff @(posedge gclk) begin
+    if (cand_start) begin
+      in_store <= '0;
+    end else if (gathered) begin
+      in_store[sum_n[2:0]] <= 1'b1;
+    end
   end
 
   // Drop the time-zero unknown when every hit lies on one side of its wire:
