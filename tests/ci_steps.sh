@@ -29,6 +29,7 @@ cases_current() {
 mkdir -p build/ci
 step "model unit tests" python3 -m pytest -q tests/test_model.py
 step "case files current" cases_current
+step "elaboration with one to three fit engines" bash tests/elaborate.sh
 step "sign-off lock, design, bench, coverage, mutants" \
     signoff run signoff/kasos_tpg.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function -j 8
 step "flow through global placement and floorplan check" make check-place
