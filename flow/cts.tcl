@@ -160,7 +160,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $bare gated clocks given a buffer of their own"
 
-join_fields
+join_fields 1
 detailed_placement
 estimate_parasitics -placement
 
