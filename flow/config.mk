@@ -28,6 +28,10 @@ export BANNED_SHARE_PCT = 6
 
 # floorplan: starting utilization of cells with scan and macros, core width over height
 export CORE_UTILIZATION = 44
+# The core was fixed at 44% with the RTL of release 1.x and stays for the
+# chip's floorplan. Release 2.0's fit engines fill it to 45.9%, and 46% is
+# the most at which the design review lets it be laid out (DR-24).
+export START_UTILIZATION_MAX = 46
 export CORE_ASPECT = 1.6
 export CORE_MARGIN = 10
 # fixed outline {width height} of the core, derived at 44% from the
