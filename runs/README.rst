@@ -771,6 +771,78 @@ and macros.
      - not run
      - not run
      - not read
+   * - 80
+     - 13_release2
+     - quick sign-off, release 2.0 RTL on release 1.1's flow
+     - +0.695
+     - 0
+     - +0.028
+     - not read, 91
+     - not run
+     - 50%
+   * - 80 ECO
+     - 13_release2
+     - quick sign-off
+     - +0.637
+     - 0
+     - +0.030
+     - as run 80
+     - not run
+     - 50%
+   * - 81
+     - 13_release2
+     - quick sign-off, clock buffers moved to their loads
+     - +0.820
+     - 0
+     - +0.040
+     - not read, 31
+     - not run
+     - 50%
+   * - 81 ECO
+     - 13_release2
+     - quick sign-off
+     - +0.771
+     - 0
+     - +0.047
+     - as run 81
+     - not run
+     - 50%
+   * - 82
+     - 13_release2
+     - global route, macro field 100 um west (not kept)
+     - -0.502
+     - not read
+     - +0.012
+     - not read, 2,483
+     - not run
+     - 50%
+   * - 83
+     - 13_release2
+     - quick sign-off, run 81 with placement seed 2
+     - +0.751
+     - 0
+     - +0.068
+     - not read, 267
+     - not run
+     - 51%
+   * - 83 ECO
+     - 13_release2
+     - quick sign-off
+     - +0.516
+     - 0
+     - +0.064
+     - as run 83
+     - not run
+     - 51%
+   * - 84
+     - 13_release2
+     - global route, setup repair of a few cells at a time (not kept)
+     - +0.165
+     - 0
+     - +0.054
+     - not read, 39
+     - not run
+     - 50%
 
 Runs 1 to 11 are the field studies of ``01_fields.rst`` and
 ``02_tracks.rst``; run 8 also stands for a variant with the fit engines in
@@ -800,7 +872,15 @@ into the flow (run 72 was not signed off, and run 74's padding of the drift
 unit was not kept), run 76 is the flow with placement seed 2, run 77 ``make
 signoff`` from a clean checkout of commit 4d0d921, stopped after the frozen
 layout's sign-off, and run 78 ``make signoff`` from a clean checkout of
-commit fe27db1, release 1.1, whose figures ``signoff.csv`` holds.
+commit fe27db1, release 1.1, whose figures ``signoff.csv`` held. Run 79
+(``12_sizing.rst``) tried sizing weak drivers before the placement repair
+on release 1.1 and was not kept. Runs 80 to 85 (``13_release2.rst``) lay
+out release 2.0: run 80 on release 1.1's flow, run 81 with the tree's
+buffers moved to their loads, run 82 with the macro field moved west and
+run 84 with a narrower setup repair (neither kept, both stopped at global
+route, whose estimates they give), run 83 with placement seed 2, and run 85
+``make signoff`` from a clean checkout of commit 00072b3, release 2.0, whose
+figures ``signoff.csv`` now holds.
 
 Pictures
 --------
