@@ -71,9 +71,10 @@ class Netlist:
         self.inputs.update(f"{port}[{bit}]" for bit in range(low, high + 1))
 
     def source(self, net):
-        """Flip-flop or input port that drives the net through buffers only, the buffers passed,
-        and the reason when the path cannot be followed."""
+        """Flip-flop or input port that drives the net through buffers and pairs of inverters
+        only, the cells passed, and the reason when the path cannot be followed."""
         buffers = 0
+        inverters = []
         while buffers <= len(self.cells):
             if not net:
                 return None, buffers, "is unconnected"
@@ -82,20 +83,28 @@ class Netlist:
             if net in self.shorted:
                 return None, buffers, f"reaches net {plain(net)}, which has more than one driver"
             if net in self.inputs:
-                return net, buffers, None
+                return self.ends(net, buffers, inverters)
             if net not in self.drivers:
                 return None, buffers, f"reaches net {plain(net)}, which no cell output drives"
             instance, pin = self.drivers[net]
             cell, pins = self.cells[instance]
             if instance in self.flops and pin == "Q":
-                return instance, buffers, None
+                return self.ends(instance, buffers, inverters)
             if INVERTER.fullmatch(cell):
-                return None, buffers, f"passes through the inverter {instance} ({cell})"
-            if not BUFFER.fullmatch(cell):
+                inverters.append(f"{instance} ({cell})")
+            elif not BUFFER.fullmatch(cell):
                 return None, buffers, f"reaches {pin} of {instance} ({cell}), which is no buffer"
             net = pins.get("A")
             buffers += 1
         return None, buffers, "runs in a loop of buffers"
+
+    @staticmethod
+    def ends(source, buffers, inverters):
+        """Repair can buffer a scan path with a pair of inverters, which keeps its
+        sense; an odd count inverts the data that the chain file expects."""
+        if len(inverters) % 2:
+            return None, buffers, f"passes through {len(inverters)} inverters, the first {inverters[-1]}"
+        return source, buffers, None
 
 
 def read_chains(path):
