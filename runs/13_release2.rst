@@ -148,3 +148,102 @@ The port registers that lie furthest from the mean are the stub output
 registers in the east field, late by up to 0.43 ns on the first layout and
 0.36 ns on the second. The mean insertion of the first layout is 4.535 ns,
 over the aim by 0.035 ns, and the kit update adds about 0.15 ns to both.
+
+Sign-off
+--------
+
+Run 85 is ``make signoff`` from a clean checkout of commit 24382a8, on 8
+threads in 99 minutes. Its layouts are run 81's, cell for cell. Both
+configurations gave SIGNOFF PASS::
+
+    SIGNOFF PASS kasos_tpg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS kasos_tpg-kit_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Three own checks failed on the project's scripts. The scan chain check
+stopped at the first scan link that the tree stage's setup repair had
+buffered with a pair of inverters::
+
+    scan: FAIL chain 0, flip-flop 1 (u_bus_entry.q[27]$_DFF_PP0_): the path into its SCD passes
+    through the inverter rebuffer51391 (sky130_fd_sc_hd__inv_8)
+
+The check now follows inverters and passes a link with an even number of
+them, which keeps the data's sense; with one inverter of that link's three
+pairs swapped for a buffer it fails (``passes through 5 inverters``). The
+own check of the gate copies failed with ``tools/equiv_gates.sh: No such
+file or directory``: the job had been left out of the commit that named it,
+and was written again (10,252 registers and gates and 193 copies paired on
+run 85's netlists; it fails, as it must, at a register moved to another
+gate's copy). Run 86, ``make signoff`` from a clean checkout of a777869,
+built the same layouts and was stopped in its sign-off, so that the release
+runs below could have the machine.
+
+.. list-table:: Run 78 (release 1.1) against run 85 (release 2.0)
+   :header-rows: 1
+
+   * - Figure
+     - Run 78 frozen
+     - Run 85 frozen
+     - Run 78 ECO
+     - Run 85 ECO
+   * - setup at ss
+     - +1.427 ns
+     - +0.820 ns
+     - +1.183 ns
+     - +0.771 ns
+   * - hold at ff
+     - +0.046 ns
+     - +0.040 ns
+     - +0.051 ns
+     - +0.047 ns
+   * - mean clk insertion at ss, skew
+     - 4.370, 0.81 ns
+     - 4.535, 0.85 ns
+     - 4.519, 0.85 ns
+     - 4.682, 0.85 ns
+   * - functional port registers from the mean
+     - 0.234 ns
+     - 0.431 ns
+     - 0.240 ns
+     - 0.428 ns
+   * - clock-pin slew at tt
+     - 128.5 ps
+     - 73.6 ps
+     - 136.9 ps
+     - 77.1 ps
+   * - placed cells
+     - 42,363
+     - 52,348
+     - 42,384
+     - 52,373
+   * - power (clock's share)
+     - 152 mW (25.1)
+     - 153.4 mW (24.4)
+     - 153 mW
+     - 154.2 mW (24.9)
+   * - IR drop at tt
+     - 1.28%
+     - 1.27%
+     - 1.29%
+     - 1.28%
+   * - global-route overflow
+     - 47 tracks
+     - 31 tracks
+     -
+     -
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+     - clean
+   * - ECO changes, as sign-off counts them
+     -
+     -
+     - 3.95%
+     - 3.73%
+
+Setup fell by 0.6 ns with the larger engines and the port buffers held in
+place: a rebuild of release 1.1's layout with the buffers held, made when
+that change was tried and not given a run number, read +1.148 ns in the
+quick sign-off. The hand-off's own timing sessions read setup +0.819 ns and
+hold +0.040 ns at ff on the frozen layout and +0.770 and +0.047 ns on the
+ECO, within 1 ps of sign-off's.

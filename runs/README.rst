@@ -843,6 +843,33 @@ and macros.
      - not read, 39
      - not run
      - 50%
+   * - 85
+     - 13_release2
+     - sign-off, release 2.0
+     - +0.820
+     - 0
+     - +0.040
+     - not read, 31
+     - 0
+     - 50%
+   * - 85 ECO
+     - 13_release2
+     - sign-off, release 2.0
+     - +0.771
+     - 0
+     - +0.047
+     - as run 85
+     - 0
+     - 51%
+   * - 86
+     - 13_release2
+     - make signoff of a777869, stopped in sign-off
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 50%
 
 Runs 1 to 11 are the field studies of ``01_fields.rst`` and
 ``02_tracks.rst``; run 8 also stands for a variant with the fit engines in
@@ -878,15 +905,16 @@ on release 1.1 and was not kept. Runs 80 to 85 (``13_release2.rst``) lay
 out release 2.0: run 80 on release 1.1's flow, run 81 with the tree's
 buffers moved to their loads, run 82 with the macro field moved west and
 run 84 with a narrower setup repair (neither kept, both stopped at global
-route, whose estimates they give), run 83 with placement seed 2, and run 85
-``make signoff`` from a clean checkout of commit 00072b3, release 2.0, whose
-figures ``signoff.csv`` now holds.
+route, whose estimates they give), run 83 with placement seed 2, run 85
+``make signoff`` from a clean checkout of commit 24382a8, whose figures
+``signoff.csv`` now holds, and run 86 the same from commit a777869,
+stopped in its sign-off.
 
 Pictures
 --------
 
 ``kasos_tpg_placed.png`` is the placement of the final flow, and
 ``kasos_tpg_routed.png`` its routed layout, both without the supply grid,
-taps and fillers, at 4 um a pixel, from run 78. ``make pictures`` draws them
+taps and fillers, at 4 um a pixel, from run 85. ``make pictures`` draws them
 again. ``kasos_tpg_congestion.png`` and ``kasos_tpg_congestion_south.png``
-are the congestion maps of run 78's global route (``make congestion-map``).
+are the congestion maps of run 85's global route (``make congestion-map``).
