@@ -3,9 +3,10 @@
 Kasos-TPG is the Hough-transform muon stub finder of a drift-tube trigger
 ASIC. It takes the hits of one chamber station on its west edge, votes each hit
 for eight time-zero hypotheses into eight histograms held in 256x32 SRAM
-macros, fits the best peaks by least squares and sends 64-bit track stubs from
-its east edge, 344 cycles after each frame began. It runs at 80.16 MHz in
-sky130hd as one flat block of about 33,500 synthesized cells and eight macros.
+macros, resolves on which side of its wire each hit of the best peaks lies,
+fits those peaks by least squares and sends 64-bit track stubs from its east
+edge, 350 cycles after each frame began. It runs at 80.16 MHz in sky130hd as
+one flat block of about 40,000 synthesized cells and eight macros.
 
 ![Routed layout](runs/kasos_tpg_routed.png)
 
@@ -13,186 +14,240 @@ sky130hd as one flat block of about 33,500 synthesized cells and eight macros.
 
 | Release | Commit | Decided by | Frozen layout | Kit-update ECO | Mean clk insertion at ss | Hold buffers | Clock delay buffers | Placed cells |
 |---|---|---|---|---|---|---|---|---|
+| 2.0 | 661ec2a | run 85 | SIGNOFF PASS, +0.820 ns setup, +0.040 ns hold | SIGNOFF PASS, +0.771 ns setup, +0.047 ns hold | 4.535 ns | 74 | 176 | 52,348 |
 | 1.1 | fe27db1 | run 78 | SIGNOFF PASS, +1.427 ns setup, +0.046 ns hold | SIGNOFF PASS, +1.183 ns setup, +0.051 ns hold | 4.370 ns | 28 | 114 | 42,363 |
 | 1.0 | 1ff06a5 | run 69 | SIGNOFF PASS, +1.227 ns setup, +0.074 ns hold | SIGNOFF PASS, +1.092 ns setup, +0.094 ns hold | 5.47 ns | 1,739 | 585 | 44,217 |
 
 Each release is the commit that a clean checkout ran `make signoff` on,
 with both configurations (`signoff/kasos_tpg.toml` for the frozen layout,
 `signoff/kasos_tpg_kit_eco.toml` for its kit-update ECO) and the project's
-own checks. The figures of the latest such run are in
-[runs/signoff.csv](runs/signoff.csv), recorded with `--record`.
+own checks. Releases 1.0 and 1.1 share their function and RTL; release 2.0
+changes the function. The figures of the latest such run are in
+[runs/signoff.csv](runs/signoff.csv), recorded with `--record`. Each earlier
+release still builds from its commit.
+
+## Release 2.0
+
+Release 2.0 is commit 661ec2a. It resolves the side of the hits that the
+fit gathers with both sides in the candidate's bin, which release 1.x put on
+the left: a hit with one side in the bin takes that side, and the others
+are resolved against a least-squares line through the wires of all
+gathered hits and then against one through the positions that step chose
+([doc/specification.rst](doc/specification.rst), section Fit). The stub
+word is unchanged and the stub latency moves from 344 to 350 cycles, since
+each fit engine gains a store of its hits, a second small multiplier and
+the two steps. On the workload the share of correct sides rises from 46%
+to 84% and the stubs' time-zero error on their own hits falls from 124 to
+55 time units RMS ([runs/11_side_scores.rst](runs/11_side_scores.rst),
+which also gives why the plan's 92 to 94% is reached only at the track's
+own hypothesis).
+
+The layout keeps the outline, pins and die area of release 1.x, and the flow
+of release 1.1 with three changes: the port buffers are held at their pins,
+the clock tree's buffers are moved to their loads when they join a field,
+and the hand-off's timing sessions read the constraints' port drivers and
+loads. `make equiv-gates` now proves the clock gate copies equivalent on
+their own. [runs/13_release2.rst](runs/13_release2.rst) records the runs,
+and [runs/12_sizing.rst](runs/12_sizing.rst) a trial of sizing drivers
+ahead of repair that was not kept.
+
+Run 85, `make signoff` from a clean checkout of commit 24382a8 (99 minutes
+on 8 threads), gave SIGNOFF PASS for the frozen layout (29 checks passed)
+and for its kit-update ECO (30 checks passed), recorded with `--record`.
+Three of its nine own checks failed on the project's own scripts, not on
+the layouts: the scan chain check stopped at scan links that the repair had
+buffered with pairs of inverters (both netlists), and the job that `make
+equiv-gates` runs was missing from the repository. Commits a777869 and
+13e373b mend the two scripts; no input of the flow or of sign-off changed,
+so the layouts and the sign-off results stand. Release 2.0 is commit
+661ec2a, which adds only records to those. On run 85's build, with the
+checkout moved to 661ec2a and nothing rebuilt, the nine own checks passed, and `signoff
+run --release` gave SIGNOFF PASS for the frozen layout (30 checks, the
+`record` check among them, 38 minutes) and for its ECO (31 checks, 43
+minutes), one after the other. A second `make signoff` from a clean checkout
+(of a777869) was started and stopped in its sign-off, so that the release
+runs could use the machine; `make signoff` from a clean checkout of 661ec2a
+itself was not run. `make handoff` wrote every view of both layouts from
+run 85's build in 1 minute 37 seconds. CI (`.ci/run` with an empty HOME)
+passed its seven steps on a clean clone of commit 24382a8 in 7 minutes 38
+seconds.
 
 ## Release 1.1
 
-Release 1.1 is commit fe27db1, on the frozen RTL of release 1.0. It changes
-the flow only: each clock gate gets a copy beside every cluster of its
+Release 1.1 is commit fe27db1, on the RTL of release 1.0. It changes the
+flow only: each clock gate gets a copy beside every cluster of its
 registers, the clock trunk shares its delay buffers and lets its latest
 taps keep their own arrival, the hold repair pads only the paths that miss
 its margin, the scan chains are ordered by clock leaf after the tree,
 `scan_en` gets a planned buffer tree, and the routed ECO keeps more hold
-and slew in hand and repairs slew once more after rerouting. The hand-off
-views now include the scan chain description.
-[runs/10_recovery.rst](runs/10_recovery.rst) records the runs.
-
-Run 78, `make signoff` from a clean checkout of fe27db1 (105 minutes on 8
-threads), gave SIGNOFF PASS for the frozen layout (29 checks passed)
-and for its kit-update ECO (30 checks passed), and the six own
-checks passed. `signoff run --release` on the same build then gave SIGNOFF
-PASS for both configurations (30 checks for the frozen layout and 31 for the
-ECO, the `record` check among them), as
-[runs/10_recovery.rst](runs/10_recovery.rst) records. The figures below come from run 78 unless a row names
-another run.
+and slew in hand. Run 78, `make signoff` from a clean checkout of fe27db1,
+gave SIGNOFF PASS for both layouts and its own checks passed, and
+`signoff run --release` passed on both
+([runs/10_recovery.rst](runs/10_recovery.rst)).
 
 ## Targets and results
 
-The figures come from run 78 (commit fe27db1). Figures that touch the SRAM
-macros rest on their typical-only view and are estimates.
+The figures come from run 85 (commit 24382a8) unless a row names another
+run. Figures that touch the SRAM macros rest on their typical-only view and
+are estimates.
 
 | Target | Required | Frozen layout | Kit-update ECO |
 |---|---|---|---|
-| Main clock at ss, 1.60 V, 100 C | 80.16 MHz (12.475 ns) | setup slack +1.427 ns, every mode | +1.183 ns on the updated wires |
-| Hold at ff, -40 C, 1.95 V | slack 0 or more | +0.046 ns | +0.051 ns |
+| Main clock at ss, 1.60 V, 100 C | 80.16 MHz (12.475 ns) | setup slack +0.820 ns, every mode | +0.771 ns on the updated wires |
+| Hold at ff, -40 C, 1.95 V | slack 0 or more | +0.040 ns | +0.047 ns |
 | Register port clock, scan shift | 20 MHz, asynchronous | met in both modes | met in both modes |
-| Standard cells | about 36,000 | 33,524 synthesized (2 fit engines), 42,363 placed with scan, clock trunk, repair, port buffers and spares | 42,384 placed |
+| Standard cells | about 36,000 | 39,982 synthesized (2 fit engines), 52,348 placed with scan, clock trunk, repair, port buffers and spares | 52,373 placed |
 | SRAM macros | eight 256x32 | 8, 1,525,700 um2 | unchanged |
 | Sustained hits | 8 per frame | 8.00 (`+test=workload`, 300 frames) | same netlist function |
-| Stub latency | at most 352 cycles | 345 (slot 1); 344 + slot | same |
+| Stub latency | at most 352 cycles | 351 (slot 1); 350 + slot | same |
 | Latency jitter | 0 | 0 | same |
-| Outline | 1.6:1, 44% starting utilization | 2695.60 x 1683.68 um core (1.60:1), 44.0%; 48.0% placed | unchanged |
-| Static IR drop, 10 mW per macro | 3% per rail | 1.28% (23.1 mV), estimate | 1.29% (23.2 mV), estimate |
-| Power on the workload | none | 152 mW, an estimate: 104.7 mW in the macros (80 mW the added 10 mW a macro, the rest their clock pins in their typical view), 47.3 mW the standard cells, the clock's share 25.1 mW | 153 mW, an estimate |
-| Clock at the registers | 150 ps slew at tt | 128.5 ps; 4.370 ns mean insertion at ss, 0.81 ns skew, functional port registers within 0.234 ns | 136.9 ps; 4.519 ns mean insertion at ss, 0.85 ns skew, functional port registers within 0.240 ns |
-| Kit update | no banned cell, at most 10% of placed cells added, removed, resized or moved | 920 (2.17%) banned cells | none left; 21 added, 0 removed, 949 resized and 706 moved as sign-off counts them: 3.95% (each moved cell is also resized and counts twice; the record of cell changes counts 21 added and 2.29%) |
-| Coverage | 90% lines and branches | 99.4% and 98.3% | |
+| Outline | 1.6:1, 44% starting utilization, fixed at RTL freeze | 2695.60 x 1683.68 um core (1.60:1), the core of release 1.x; 45.9% at the start with release 2.0's RTL, 50.4% placed | unchanged |
+| Static IR drop, 10 mW per macro | 3% per rail | 1.27% (22.9 mV), estimate | 1.28% (23.0 mV), estimate |
+| Power on the workload | none | 153 mW, an estimate: 104.7 mW in the macros (80 mW the added 10 mW a macro, the rest their clock pins in their typical view), 48.7 mW the standard cells, the clock's share 24.4 mW | 154 mW, an estimate |
+| Clock at the registers | 150 ps slew at tt | 73.6 ps; 4.535 ns mean insertion at ss, 0.85 ns skew, functional port registers within 0.431 ns | 77.1 ps; 4.682 ns mean insertion at ss, 0.85 ns skew, functional port registers within 0.428 ns |
+| Kit update | no banned cell, at most 10% of placed cells added, removed, resized or moved | 1,042 (1.99%) banned cells | none left; 21 added, 0 removed, 1,060 resized and 870 moved as sign-off counts them: 3.73% (each moved cell is also resized and counts twice; the record of cell changes counts 25 added and 2.07%) |
+| Coverage | 90% lines and branches | 99.5% and 98.6% | |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | |
 
 ### Closure aims
 
 The flow aims inside sign-off's bars, so that a rebuild with another
 placement still passes ([flow/README.rst](flow/README.rst), section
-Margins). Run 76 is the flow of release 1.1 with placement seed 2 in place
+Margins). Run 83 is the flow of release 2.0 with placement seed 2 in place
 of 1, through the kit-update ECO, judged by sign-off's slack, clocks and
-electrical checks on both configurations.
+electrical checks on both configurations. The counts of buffers are per
+1,000 placed cells.
 
-| Aim | Run 69, release 1.0 | Run 78, release 1.1 | Run 76, seed 2 |
+| Aim | Run 78, release 1.1 | Run 85, release 2.0 | Run 83, seed 2 |
 |---|---|---|---|
-| hold at ff, both modes, +0.03 ns or more | +0.074 ns | +0.046 ns, ECO +0.051 ns | +0.051 ns, ECO +0.056 ns |
-| clock-pin slew at tt, 140 ps or less | 125.2 ps | 128.5 ps | 124.8 ps |
-| setup at ss on the kit update's wires, positive | +1.092 ns | +1.183 ns | +0.711 ns |
-| functional port registers within 0.40 ns of the mean | 0.28 ns | 0.234 ns | 0.316 ns |
-| mean clock insertion at ss, 4.5 ns or less | 5.47 ns, missed | 4.370 ns; ECO 4.519 ns, over | 4.372 ns; ECO 4.516 ns, over |
-| clock delay buffers of the trunk, 195 or fewer | 585 | 114 | 83 |
-| hold buffers, 900 or fewer | 1,739 | 28 | 42 |
+| hold at ff, both modes, +0.03 ns or more | +0.046 ns, ECO +0.051 ns | +0.040 ns, ECO +0.047 ns | +0.068 ns, ECO +0.064 ns |
+| clock-pin slew at tt, 140 ps or less | 128.5 ps | 73.6 ps, ECO 77.1 ps | 107.6 ps, ECO 114.9 ps |
+| setup at ss on the kit update's wires, positive | +1.183 ns | +0.771 ns | +0.516 ns |
+| functional port registers within 0.40 ns of the mean | 0.234 ns, ECO 0.240 ns | 0.431 ns, ECO 0.428 ns, over | 0.360 ns, ECO 0.348 ns |
+| mean clock insertion at ss, 4.5 ns or less | 4.370 ns; ECO 4.519 ns, over | 4.535 ns, over; ECO 4.682 ns, over | 4.492 ns; ECO 4.637 ns, over |
+| clock delay buffers, no more than release 1.1 | 114, 2.69 | 176, 3.36, over | 171, 3.39, over |
+| hold buffers, no more than release 1.1 | 28, 0.66 | 74, 1.41, over | 44, 0.87, over |
 
-The kit-update ECOs end 0.019 and 0.016 ns over the insertion aim: the
-update's wire capacitance slows the trees that the frozen layouts balanced
-at 4.370 and 4.372 ns. The aims are met on both frozen layouts, and the
-ECOs' figures stand in [signoff/pending](signoff/pending).
+Setup, hold and the clock slew hold on both layouts through the kit-update
+ECO. The other aims are missed, each with its figure and cause in
+[signoff/pending](signoff/pending). The fit engines' gate copies in the
+east field are the latest taps, so the common arrival of the tree rises to
+4.45 ns on both layouts, and the stub output registers beside them are the
+port registers furthest from the mean. The tree has 262 taps and 193 gate
+copies, against 230 and 162 in release 1.1, so more taps wait for the late
+ones, and the tree stage's hold repair, which unlike the global-route one
+still pads ends that meet its margin narrowly, put in 70 hold buffers for
+36 failing ends.
 
 ### Cells as placed
 
 `flow/cell_kinds.py` splits the placed cells by the step that added them.
-The plan gave about 36,000 cells. Synthesis with the two fit engines that
-the first synthesis set (`FIT_ENGINES` = 2) gives 33,524. Nothing is padded
+The plan gave about 36,000 cells, and the design review's estimate for
+release 2.0 was 36,500 to 38,500. Synthesis with the two fit engines that
+the first synthesis set (`FIT_ENGINES` = 2) gives 39,982. Nothing is padded
 and no function is cut to meet the plan's figure.
 
-| Kind | Run 69, release 1.0 | Run 78, release 1.1 |
+| Kind | Run 78, release 1.1 | Run 85, release 2.0 |
 |---|---|---|
-| synthesized logic | 33,523 | 32,566 |
-| logic rebuilt by repair | 0 | 1,756 |
-| repair buffers | 5,500 | 4,506 |
-| scan enable tree | | 408 |
-| clock tree | 1,936 | 1,893 |
-| clock gate copies | | 162 |
-| clock delay buffers of the trunk | 585 | 114 |
-| hold buffers | 1,739 | 28 |
+| synthesized logic | 32,566 | 39,867 |
+| logic rebuilt by repair | 1,756 | 0 |
+| repair buffers and inverters | 4,506 | 8,384 |
+| scan enable tree | 408 | 445 |
+| clock tree | 1,893 | 2,313 |
+| clock gate copies | 162 | 193 |
+| clock delay buffers of the trunk | 114 | 176 |
+| hold buffers | 28 | 74 |
 | spares, with their ties | 360 | 360 |
 | SRAM pin drivers | 128 | 128 |
-| antenna diodes and repair cells | 112 and 78 | 87 and 99 |
-| port buffers, and hold cells at inputs | 173 and 43 | 173 and 43 |
+| antenna diodes and repair cells | 87 and 99 | 75 and 81 |
+| port buffers, and hold cells at inputs | 173 and 43 | 169 and 43 |
 | ties | 40 | 40 |
-| **placed, as sign-off counts them** | **44,217** | **42,363** |
+| **placed, as sign-off counts them** | **42,363** | **52,348** |
 
-Release 1.1 places 1,854 cells fewer (4.2%). The hold buffers fell because
-the hold repair now pads only the paths that miss its margin and the chains
-shift between neighbours on one clock leaf; the delay buffers because the
-gate copies removed the slow gated trees that every tap waited for, and the
-trunk shares its delays. The repair's setup step rebuilt more logic (1,756
-cells in place of 957 synthesized ones) on the new tree, and this was not
-examined further. The power fell from 154 mW to 152 mW and the
-clock's share from 27.1 mW to 25.1 mW on the same workload.
+The fit engines add 6,721 synthesized cells ([runs/13_release2.rst](runs/13_release2.rst),
+section RTL and synthesis). The repair cells rose by 2,100: the tree
+stage's setup repair, with one end 14 ps short of its margin, sized every
+cell and then traded sizes for 3,771 buffers and inverters, 1,138 of the
+older ones taken out, for area. A narrower repair that changes only a few
+cells left too little setup for the kit update's wires (run 84) and was not
+kept. The power rose from 152 mW to 153 mW and the clock's share fell from
+25.1 mW to 24.4 mW on the same workload; the IR drop is 1.27% against
+1.28%.
 
 ## Status
 
-Release 1.1 is **signed off** for both layouts (run 78), as release 1.0 was
-(run 69). The ECO holds every unchanged cell in place and was signed off with
-the updated Liberty and the updated extraction rules, which
-`eco/kit_update.py` makes from the installed kit at build time. The six own
-checks passed: the scan shift simulation through the nine chains of the
-frozen and the ECO netlists, with every link of each chain checked against
-the chain file, the comparison of every macro, pin, row and the outline of
-the ECO with the frozen DEF, the count of banned cells in the ECO's netlist
-(none), the four-state simulation and the clock report. `make handoff` wrote every view of both layouts from run 78's build in 1 minute 38 seconds, the scan chain descriptions among them. CI (`.ci/run` with an empty HOME) passed its six steps on a clean clone of commit fe27db1 in 10 minutes, beside run 78's sign-off.
+Release 2.0 has **SIGNOFF PASS** for both layouts (run 85), as releases 1.1
+(run 78) and 1.0 (run 69) had; what was run on which commit is under
+Release 2.0 above. The ECO holds every unchanged cell in place and was
+signed off with the updated Liberty and the updated extraction rules, which
+`eco/kit_update.py` makes from the installed kit at build time. The own
+checks are the scan shift simulation through the nine chains of the frozen
+and the ECO netlists, with every link of each chain checked against the
+chain file, the comparison of every macro, pin, row and the outline of the
+ECO with the frozen DEF, the count of banned cells in the ECO's netlist, the
+distance of every port buffer from its pin in both layouts, the four-state
+simulation, the clock report and the equivalence of the clock gate copies.
 
-RTL freeze is declared at commit 99bf702. Synthesis of that RTL measured
-415,929 um2 of standard cells, and scan adds 56,743 um2, so with the macros'
-1,525,700 um2 the outline at 44% starting utilization and 1.6:1 is a core of
-2695.60 x 1683.68 um (die 2715.84 x 1705.44 um), which `flow/config.mk`
-fixes. Later RTL changes need a reason from a report, a review or a failing
-test.
+RTL freeze of release 2.0 is declared at commit d9ba8c3, which lifted the
+freeze of release 1.x (commit 99bf702) for the side resolution alone.
+Synthesis of that RTL measured 494,061 um2 of standard cells, and scan adds
+64,076 um2, so with the macros' 1,525,700 um2 the core of release 1.x,
+2695.60 x 1683.68 um (die 2715.84 x 1705.44 um), starts at 45.9%, under the
+design review's bar of 46% for laying it out; `flow/config.mk` fixes the
+core, and the floorplan check holds the start to that bar. Later RTL changes
+need a reason from a report, a review or a failing test.
 
-Closed: the specification, interface and design review; the reference model
-and the generated cases; the full-size RTL; the testbench with ten runs,
-coverage and mutants in CI; constraints by mode; the flow to GDS with scan
-stitching and chains ordered by clock leaf, a planned scan enable tree, a
-buffer at every port by a stage of its own, spare cells, clock gate copies
-and a clock trunk designed from the floorplan, routing and a routed repair;
-the kit-update ECO as a script on the frozen routed database with its own
-sign-off configuration; the hand-off views with the scan chain description;
-the flow through global placement in CI with the equivalence check,
-sign-off's early checks and the floorplan and scan check; the scan shift
-simulation through the chains of both netlists and the four-state
-simulation; every closure aim above on two layouts.
+Closed: the specification, interface and design review, with the release
+2.0 change and its review; the reference model, its scores of the side
+rules and the generated cases; the full-size RTL; the testbench with eleven
+runs, coverage and mutants in CI, and elaboration with one to three fit
+engines; constraints by mode; the flow to GDS with scan stitching and
+chains ordered by clock leaf, a planned scan enable tree, a buffer at every
+port held at its pin, spare cells, clock gate copies and a clock trunk
+designed from the floorplan, routing and a routed repair; the kit-update
+ECO as a script on the frozen routed database with its own sign-off
+configuration; the hand-off views with the scan chain description; the flow
+through global placement in CI with the equivalence check, sign-off's early
+checks and the floorplan and scan check; the scan shift simulation through
+the chains of both netlists, the four-state simulation and the equivalence
+of the clock gate copies; setup, hold and the clock slew on two layouts
+through the kit-update ECO.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or below:
 
-- The kit-update ECOs read a mean clk insertion at ss of 4.519 ns (run 78)
-  and 4.516 ns (run 76, seed 2), just over the aim of 4.5 ns that both
-  frozen layouts meet, since the update's wire capacitance slows their
-  trees.
-- Global routing ends 47 tracks over its adjusted capacity on 47 gcell
-  edges (99 on 97 in release 1.0, 166 on 160 on the second layout), all
-  with free tracks, half of the listed edges in the south field around the
-  drift unit's lookup multiplexer. Detailed routing closes with no
-  violation on both layouts. Padding that unit's cells cut the overflow to
-  25 tracks but cost 0.55 ns of setup and the hold margin (run 74), and was
-  not kept.
-- The port buffers do not stay at their pins. The port stage puts each
-  within 16.7 um of its pin, but they are not fixed in place, and the clock
-  tree stage's legalization moves most of them: in release 1.1's final
-  layout 140 of 164 stand more than 5 um from there, the farthest
-  (`reg_wdata[9]`) 222 um, and release 1.0's layout had 131, up to 127 um.
-  Sign-off's port timing passes; holding them FIRM after the port stage
-  was not tried.
-- The project's own equivalence check proves the placed netlist ahead of
-  the clock gate copies. On the stitched netlist with the copies it ends
-  with no answer, since it finds no partner in the RTL for a copy's latch;
-  sign-off's equivalence and RTL checks prove the final netlist with them.
-- 4,506 repair buffers remain, 10.6% of the placed cells. In release 1.0's
-  count about 530 sat behind weak gates on short nets and 650 drove only
-  another repair buffer, which sizing before buffering would avoid; the
-  reset tree (196) and the SRAM write data (about 520) stay by design
-  ([runs/10_recovery.rst](runs/10_recovery.rst), section Repair buffers).
+- The mean clk insertion at ss is 4.535 ns on the first layout and 4.492 ns
+  on the second, and their kit-update ECOs read 4.682 and 4.637 ns,
+  over the aim of 4.5 ns: the fit engines' gate copies in the east field
+  are the latest taps.
+- The functional port registers lie within 0.431 ns of the mean on the
+  first layout (ECO 0.428 ns), over the aim of 0.40 ns that the second
+  meets (0.360 ns): the stub output registers in the east field are late.
+- Per 1,000 placed cells the layouts have 3.36 and 3.39 clock delay buffers
+  and 1.41 and 0.87 hold buffers, against release 1.1's 2.69 and 0.66: more
+  taps wait for the late ones, and the tree stage's hold repair still pads
+  ends that meet its margin narrowly.
+- The tree stage's setup repair adds about 3,800 buffers and inverters for
+  area after sizing every cell, for one end 14 ps short of its margin; the
+  narrower repair left too little setup (run 84).
+- Global routing ends 31 tracks over its adjusted capacity on 31 gcell
+  edges (267 on 265 on the second layout), all with free tracks. Detailed
+  routing closes with no violation on both layouts.
+- Sign-off's comparison of the RTL with the final netlist passes, but 348
+  of its 31,249 compare points, in the fit engines' accumulators, rest on
+  20,000 random cycles rather than a proof (230 of 27,733 in release 1.1).
 - The flow's own extraction reads a 0.05 ns hold miss at ff from the bus
   entry to the midway register that sign-off's extraction does not (run
   51); the hand-off views use sign-off's.
 - Two surviving mutants are equivalent and have no test that can catch them:
-  a pair of count zero whose key bit differs in the vote bank's tracker
-  clear, and a fit engine step that is never zero while a fit runs.
-- Known weakness of the algorithm as specified: bins are 1024 position units
-  (four wire pitches), so 72% of the hits gathered in the workload have both
-  sides in the candidate's bin, and the fit then takes the left side, which
-  biases position and time-zero for hits right of their wire.
+  bit 1 of a close's page in the vote sequencer's queue, which no later step
+  reads, and a fit engine's test that its step is past zero while it runs.
+- The side rule reaches 84% of correct sides on the workload, against the
+  plan's 92 to 94%: most fits run one time-zero hypothesis below the
+  track's, where every distance is a quarter pitch too large, and step 2
+  seldom overturns a hit tied in step 1
+  ([runs/11_side_scores.rst](runs/11_side_scores.rst)).
+- The directed side-resolution frames aim mostly at fit engine 0; engine 1
+  gets them from the random runs and from the frames aimed at its bin edges.
 - Metal density is not checked (`[decks] density` is off). The block
   carries filler cells but no metal fill, so density is the chip's, after
   its fill.
@@ -206,20 +261,23 @@ The specification is [doc/specification.rst](doc/specification.rst), and what
 you see at the ports and registers is in
 [doc/interface.rst](doc/interface.rst). The design review is in
 [doc/design_review.rst](doc/design_review.rst) and the notes for chip
-integration, with the hand-off views, in
+integration, with the hand-off views and what changed from release 1.1, in
 [doc/integration.rst](doc/integration.rst). The flow is described in
 [flow/README.rst](flow/README.rst) and the run records are in [runs/](runs/).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the tests that CI runs: model unit tests, case files, sign-off's function checks with mutants and coverage, the flow through global placement with the floorplan check, equivalence of the placed netlist, and sign-off's early checks |
+| `make ci` | the tests that CI runs: model unit tests, case files, elaboration with one to three fit engines, sign-off's function checks with mutants and coverage, the flow through global placement with the floorplan check, equivalence of the placed netlist, and sign-off's early checks |
 | `make check-place` | synthesis through global placement, with the floorplan and scan check |
 | `make signoff` | the whole flow to GDS and the kit-update ECO, then both sign-offs and the project's own checks |
 | `make kit-eco` | the kit-update ECO on the frozen routed database |
 | `make handoff` | after `make signoff`: databases, GDS, LEF, Liberty and SPEF of each corner, netlists, constraints and scan chain descriptions of both layouts, and the ECO's cell changes |
 | `make congestion-map`, `make repair-causes` | the global route's congestion map in `runs/`, and the repair buffers by stage, cause and unit |
-| `make own-checks` | the scan shift simulation of both netlists, the ECO's comparison of macros, pins and outline with the frozen layout, its count of banned cells, the four-state simulation and the clock report |
+| `make own-checks` | the scan shift simulation of both netlists, the ECO's comparison of macros, pins and outline with the frozen layout, its count of banned cells, the port buffers' distance from their pins in both layouts, the four-state simulation, the clock report and the equivalence of the clock gate copies |
+| `make equiv-gates`, `make equiv-gates-fault` | the equivalence of the netlists before and after the clock gate copies, and the same check failing on a netlist with one register moved |
+| `make elaborate` | elaboration with one, two and three fit engines, and the stop at four |
 | `python3 tests/gen_cases.py` | regenerates the testbench's case files from the reference model |
+| `python3 tests/score_sides.py` | scores both side rules on the workload against the generator's tracks |
 
 The test command is `make ci`.
 
