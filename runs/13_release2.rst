@@ -247,3 +247,23 @@ that change was tried and not given a run number, read +1.148 ns in the
 quick sign-off. The hand-off's own timing sessions read setup +0.819 ns and
 hold +0.040 ns at ff on the frozen layout and +0.770 and +0.047 ns on the
 ECO, within 1 ps of sign-off's.
+
+Release runs
+------------
+
+With the checkout of run 85's build moved to commit 661ec2a, whose flow and
+sign-off inputs equal 24382a8's, nothing was rebuilt. ``make own-checks``
+passed its nine checks, among them the scan shift of both netlists with
+every link checked (``scan: chain file agrees with the netlist, 10238
+flip-flops on 9 chains, every link in order``) and the gate copies'
+equivalence. ``signoff run --release`` then ran on each configuration in
+turn::
+
+    SIGNOFF PASS kasos_tpg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kasos_tpg-kit_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+in 38 and 43 minutes, the ``record`` check passing against run 85's
+recorded figures. Both runs note that 348 of the 31,249 compare points of
+the RTL check, in the fit engines' accumulators, rest on 20,000 random
+cycles rather than a proof (230 of 27,733 in release 1.1). ``make signoff``
+from a clean checkout of 661ec2a itself was not run.
