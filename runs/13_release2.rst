@@ -115,10 +115,14 @@ the middle of its loads as it joins the field.
      - 4.757, 0.940 ns
      - 4.535, 0.852 ns
      - 4.492, 0.961 ns
-   * - functional port registers from the mean
+   * - port registers from the mean, largest over both modes (see below)
      - 0.437 ns
      - 0.431 ns
      - 0.360 ns
+   * - functional port registers from the mean
+     - 0.217 ns
+     - 0.244 ns
+     - not kept
    * - clock-pin slew at tt
      - 125.4 ps
      - 73.6 ps
@@ -127,10 +131,14 @@ the middle of its loads as it joins the field.
      - +0.637, +0.030 ns
      - +0.771, +0.047 ns
      - +0.516, +0.064 ns
-   * - ECO insertion, port registers
+   * - ECO insertion, port registers (largest over both modes)
      - 4.920, 0.471 ns
      - 4.682, 0.428 ns
      - 4.637, 0.348 ns
+   * - ECO functional port registers
+     - 0.241 ns
+     - 0.223 ns
+     - not kept
    * - placed cells; delay and hold buffers
      - 49,876; 185 and 93
      - 52,348; 176 and 74
@@ -144,10 +152,21 @@ before detailed routing: the tree stage then resized 7 cells and added no
 buffer, but setup after the global-route repair fell from +0.691 to
 +0.165 ns, too little for the kit update's wires, and it was not kept.
 
-The port registers that lie furthest from the mean are the stub output
-registers in the east field, late by up to 0.43 ns on the first layout and
-0.36 ns on the second. The mean insertion of the first layout is 4.535 ns,
-over the aim by 0.035 ns, and the kit update adds about 0.15 ns to both.
+The mean insertion of the first layout is 4.535 ns, over the aim by
+0.035 ns, and the kit update adds about 0.15 ns to both.
+
+The port-register figures in the table's first rows are sign-off's largest
+over both modes and every corner (its ``port_skew_ns``). In every run above
+that largest figure is a shift-mode one (bar 1.5 ns): at ss in run 85,
+``g_fit[0].u_fit.gathered`` at 4.966 ns against the mean of 4.535 ns. The
+aim is on the functional port registers, which sign-off reports for the
+func mode: at ss in run 85, 0.244 ns (``u_vote_sequencer.bus_dist[4]``,
+early), and 0.223 ns on its ECO, inside the aim. This record first gave
+the largest figure as the functional one, and the closing of release 2.0
+listed the aim as missed on the first layout; the functional figures above
+are read from run 85's reports (and run 80's, kept from its quick sign-off).
+Run 83's reports were not kept: its functional figures are at most the
+largest figures recorded, 0.360 and 0.348 ns, so the aim holds there too.
 
 Sign-off
 --------
@@ -202,9 +221,9 @@ runs below could have the machine.
      - 4.682, 0.85 ns
    * - functional port registers from the mean
      - 0.234 ns
-     - 0.431 ns
+     - 0.244 ns
      - 0.240 ns
-     - 0.428 ns
+     - 0.223 ns
    * - clock-pin slew at tt
      - 128.5 ps
      - 73.6 ps

@@ -104,7 +104,7 @@ are estimates.
 | Outline | 1.6:1, 44% starting utilization, fixed at RTL freeze | 2695.60 x 1683.68 um core (1.60:1), the core of release 1.x; 45.9% at the start with release 2.0's RTL, 50.4% placed | unchanged |
 | Static IR drop, 10 mW per macro | 3% per rail | 1.27% (22.9 mV), estimate | 1.28% (23.0 mV), estimate |
 | Power on the workload | none | 153 mW, an estimate: 104.7 mW in the macros (80 mW the added 10 mW a macro, the rest their clock pins in their typical view), 48.7 mW the standard cells, the clock's share 24.4 mW | 154 mW, an estimate |
-| Clock at the registers | 150 ps slew at tt | 73.6 ps; 4.535 ns mean insertion at ss, 0.85 ns skew, functional port registers within 0.431 ns | 77.1 ps; 4.682 ns mean insertion at ss, 0.85 ns skew, functional port registers within 0.428 ns |
+| Clock at the registers | 150 ps slew at tt | 73.6 ps; 4.535 ns mean insertion at ss, 0.85 ns skew, functional port registers within 0.244 ns | 77.1 ps; 4.682 ns mean insertion at ss, 0.85 ns skew, functional port registers within 0.223 ns |
 | Kit update | no banned cell, at most 10% of placed cells added, removed, resized or moved | 1,042 (1.99%) banned cells | none left; 21 added, 0 removed, 1,060 resized and 870 moved as sign-off counts them: 3.73% (each moved cell is also resized and counts twice; the record of cell changes counts 25 added and 2.07%) |
 | Coverage | 90% lines and branches | 99.5% and 98.6% | |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | |
@@ -123,17 +123,22 @@ electrical checks on both configurations. The counts of buffers are per
 | hold at ff, both modes, +0.03 ns or more | +0.046 ns, ECO +0.051 ns | +0.040 ns, ECO +0.047 ns | +0.068 ns, ECO +0.064 ns |
 | clock-pin slew at tt, 140 ps or less | 128.5 ps | 73.6 ps, ECO 77.1 ps | 107.6 ps, ECO 114.9 ps |
 | setup at ss on the kit update's wires, positive | +1.183 ns | +0.771 ns | +0.516 ns |
-| functional port registers within 0.40 ns of the mean | 0.234 ns, ECO 0.240 ns | 0.431 ns, ECO 0.428 ns, over | 0.360 ns, ECO 0.348 ns |
+| functional port registers within 0.40 ns of the mean | 0.234 ns, ECO 0.240 ns | 0.244 ns, ECO 0.223 ns | 0.360 ns or less, ECO 0.348 ns or less |
 | mean clock insertion at ss, 4.5 ns or less | 4.370 ns; ECO 4.519 ns, over | 4.535 ns, over; ECO 4.682 ns, over | 4.492 ns; ECO 4.637 ns, over |
 | clock delay buffers, no more than release 1.1 | 114, 2.69 | 176, 3.36, over | 171, 3.39, over |
 | hold buffers, no more than release 1.1 | 28, 0.66 | 74, 1.41, over | 44, 0.87, over |
 
-Setup, hold and the clock slew hold on both layouts through the kit-update
+Setup, hold, the clock slew and the functional port registers hold on both layouts through the kit-update
 ECO. The other aims are missed, each with its figure and cause in
 [signoff/pending](signoff/pending). The fit engines' gate copies in the
 east field are the latest taps, so the common arrival of the tree rises to
-4.45 ns on both layouts, and the stub output registers beside them are the
-port registers furthest from the mean. The tree has 262 taps and 193 gate
+4.45 ns on both layouts. The functional port registers' figures are
+sign-off's for the func mode at ss; the figures first recorded for release
+2.0 (0.431 and 0.428 ns on the first layout) were sign-off's largest over
+both modes, set by a shift-mode port register (`g_fit[0].u_fit.gathered`,
+bar 1.5 ns), and are corrected here from run 85's reports. Run 83's reports
+were not kept, so its functional figures are bounded by the largest over
+both modes that was recorded. The tree has 262 taps and 193 gate
 copies, against 230 and 162 in release 1.1, so more taps wait for the late
 ones, and the tree stage's hold repair, which unlike the global-route one
 still pads ends that meet its margin narrowly, put in 70 hold buffers for
@@ -210,7 +215,7 @@ configuration; the hand-off views with the scan chain description; the flow
 through global placement in CI with the equivalence check, sign-off's early
 checks and the floorplan and scan check; the scan shift simulation through
 the chains of both netlists, the four-state simulation and the equivalence
-of the clock gate copies; setup, hold and the clock slew on two layouts
+of the clock gate copies; setup, hold, the clock slew and the functional port registers on two layouts
 through the kit-update ECO.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or below:
@@ -219,9 +224,6 @@ Open, each with its figure in [signoff/pending](signoff/pending) or below:
   on the second, and their kit-update ECOs read 4.682 and 4.637 ns,
   over the aim of 4.5 ns: the fit engines' gate copies in the east field
   are the latest taps.
-- The functional port registers lie within 0.431 ns of the mean on the
-  first layout (ECO 0.428 ns), over the aim of 0.40 ns that the second
-  meets (0.360 ns): the stub output registers in the east field are late.
 - Per 1,000 placed cells the layouts have 3.36 and 3.39 clock delay buffers
   and 1.41 and 0.87 hold buffers, against release 1.1's 2.69 and 0.66: more
   taps wait for the late ones, and the tree stage's hold repair still pads
