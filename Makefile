@@ -243,7 +243,7 @@ cts: $(LAYOUT)/9_cts.odb
 
 $(STAMPS)/cts.hash: $(LAYOUT)/8_spares.odb FORCE
 	$(call stamp,$(LAYOUT)/8_spares.odb $(SDC_FILES) flow/cts.tcl flow/clusters.tcl flow/padding.tcl flow/open.tcl,\
-	$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_TRUNK_LAYERS) $(CTS_TAPS) $(CTS_TRUNK_SEGMENT) $(CTS_TRUNK_FANOUT) $(CTS_HUB_FANOUT) $(CTS_LATE_SHARE) $(MACRO_HALO) $(DONT_USE_LAYOUT))
+	$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_TRUNK_LAYERS) $(CTS_TAPS) $(CTS_TRUNK_SEGMENT) $(CTS_TRUNK_FANOUT) $(CTS_HUB_FANOUT) $(CTS_LATE_SHARE) $(CTS_PAD_BUFFER) $(CTS_FIRST_PAD_DELAY) $(CTS_PAD_DELAY) $(CTS_ROUNDS) $(MACRO_HALO) $(DONT_USE_LAYOUT))
 
 $(LAYOUT)/9_cts.odb: $(STAMPS)/cts.hash
 	$(call route_stage,flow/cts.tcl,$(LAYOUT)/9_cts,$(LAYOUT)/8_spares)
@@ -262,7 +262,7 @@ repair: $(LAYOUT)/10_repair.odb
 
 $(STAMPS)/repair.hash: $(CHAINED).odb FORCE
 	$(call stamp,$(CHAINED).odb $(SDC_FILES) flow/repair.tcl flow/scenes.tcl flow/padding.tcl,\
-	$(RC_SCALE_SLOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TEST_PORTS) $(DONT_USE_LAYOUT))
+	$(RC_SCALE_SLOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_REPAIR_ARGS) $(TEST_PORTS) $(DONT_USE_LAYOUT))
 
 $(LAYOUT)/10_repair.odb: $(STAMPS)/repair.hash
 	$(call route_stage,flow/repair.tcl,$(LAYOUT)/10_repair,$(CHAINED))

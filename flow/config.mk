@@ -126,10 +126,16 @@ export SCAN_BAND = 13.6
 # with a minimum delay of 0, and the capture clock's late derate then asks
 # the path for 5% of the insertion delay more than the skew. A delay cell of
 # about 0.1 ns at the fast corner behind each such input holds that by
-# construction; run 54 missed hold by 8 ps on hit_data[3] without one.
+# construction; run 54 missed hold by 8 ps on hit_data[3] without one. The
+# trunk of release 2.0 leaves the hit registers' tap among the latest at ff,
+# where hit_data[0] read +0.018 ns behind dlymetal6s4s_1 (run 88), so the cell
+# is dlymetal6s6s_1 (0.05 ns more at ff; those inputs have over 6 ns of
+# setup). The resets' first registers need their removal time from the port
+# as well: at the tree stage rst_n and reg_rst_n missed it by up to 0.44 ns at
+# ss and 0.18 ns at ff, which the repair mended with hold buffers.
 export PORT_BUFFER = sky130_fd_sc_hd__buf_2
-export PORT_HOLD_CELL = sky130_fd_sc_hd__dlymetal6s4s_1
-export PORT_HOLD_PORTS = hit_* scan_in*
+export PORT_HOLD_CELL = sky130_fd_sc_hd__dlymetal6s6s_1
+export PORT_HOLD_PORTS = hit_* scan_in* rst_n reg_rst_n
 export PORT_UNBUFFERED = clk reg_clk
 export PORT_BUFFER_MAX_DISTANCE = 20
 
@@ -177,13 +183,23 @@ export CTS_BUFFER_DISTANCE = 400
 export CTS_TRUNK_LAYERS = met3-met4
 # trunk: a spine from the port with repeaters at least every segment (um),
 # each spine point driving at most the trunk fanout, and the taps grouped
-# under hubs of up to the hub fanout
+# under hubs of up to the hub fanout. A fanout of 3 and 4 left the latest
+# taps behind three or four hubs; 4 and 5 take a level off them (run 88).
 export CTS_TAPS = 24
 export CTS_TRUNK_SEGMENT = 900
-export CTS_TRUNK_FANOUT = 3
-export CTS_HUB_FANOUT = 4
+export CTS_TRUNK_FANOUT = 4
+export CTS_HUB_FANOUT = 5
 # share of a clock's sinks on its latest taps that the other taps are not held back to
 export CTS_LATE_SHARE = 0.05
+# Delay buffers that balance the taps, with the delay that one counts for in
+# the first round and in the corrections (ss, placement estimates), and the
+# rounds. A clkdlybuf4s18_2 gives about 1.7 times a clkbuf_8's delay, with
+# nearly the same ratio of slow to fast corner (2.55 against 2.66), so the
+# taps take fewer of them.
+export CTS_PAD_BUFFER = sky130_fd_sc_hd__clkdlybuf4s18_2
+export CTS_FIRST_PAD_DELAY = 0.45
+export CTS_PAD_DELAY = 0.35
+export CTS_ROUNDS = 1 2 3 4
 
 # post-tree repair: the kit update's added wire capacitance at the slow corner, and its
 # largest factor on every wire for the check of the routed layout

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
 set_dont_use $::env(DONT_USE_LAYOUT)
 set trunk_buffer [$db findMaster $::env(CTS_ROOT_BUFFER)]
-set pad_buffer [$db findMaster $::env(CTS_LEAF_BUFFER)]
+set pad_buffer [$db findMaster $::env(CTS_PAD_BUFFER)]
 set segment [ord::microns_to_dbu $::env(CTS_TRUNK_SEGMENT)]
 set fanout $::env(CTS_TRUNK_FANOUT)
 set hub_fanout $::env(CTS_HUB_FANOUT)
@@ -17,10 +17,14 @@ set hub_fanout $::env(CTS_HUB_FANOUT)
 # Delay model of a trunk stage at the slow corner, from the kit's clkbuf_16
 # tables: about 0.19 ns unloaded and 1.15 ns per pF, with the clock wire's
 # capacitance per um from the extraction settings. It only places the first
-# delay buffers; the measured arrivals correct them.
+# delay buffers; the measured arrivals correct them. A delay buffer
+# (CTS_PAD_BUFFER) counts as CTS_PAD_DELAY in the corrections, and as
+# CTS_FIRST_PAD_DELAY in the first round, whose buffers are mostly shared on
+# the trunk and can't be taken out again: there the larger figure keeps a
+# tap from being padded past the common time.
 set wire_pf_per_um 2.15e-4
 set input_pf 0.0075
-set pad_delay 0.2
+set pad_delay $::env(CTS_PAD_DELAY)
 proc stage_delay {wire_um loads} {
   global wire_pf_per_um input_pf
   expr {0.19 + 1.15 * ($wire_um * $wire_pf_per_um + $loads * $input_pf)}
@@ -612,22 +616,28 @@ proc pad_down {net above} {
       set head [$cell findITerm A]
       incr shared
     }
-    incr shared [pad_down [[$inst findITerm X] getNet] $need]
+    incr shared [pad_down [[$inst findITerm X] getNet] [expr {max($need, $above)}]]
   }
   return $shared
 }
 
 # Give the taps their delay buffers from the measured arrivals. The common
-# time is the latest arrival that the taps would have without delay buffers,
-# leaving out the latest taps that hold no more than CTS_LATE_SHARE of the
-# clock's sinks: those keep their own arrival, a little after the rest,
-# rather than hold every other tap back to them. The first round shares the
-# buffers along the trunk; the later ones correct each tap at its own input.
+# time is the latest arrival that the taps have without delay buffers, in the
+# first round, leaving out the latest taps that hold no more than
+# CTS_LATE_SHARE of the clock's sinks: those keep their own arrival, a little
+# after the rest, rather than hold every other tap back to them. Every round
+# puts what all the taps under a trunk cell still need ahead of that cell,
+# so that they share it, and the rest at each tap's input. The first round
+# rounds each tap's need to the nearest buffer; the later ones add a buffer
+# only where a whole one is missing and take one out only where a whole one
+# is too many, so that they don't chase each other round the common time
+# (CTS_ROUNDS).
 set sink_counts [dict create]
 foreach tap $taps {
   dict set sink_counts [dict get $tap name] [llength [sinks_under [dict get $tap output]]]
 }
-foreach round {1 2 3} {
+set targets [dict create]
+foreach round $::env(CTS_ROUNDS) {
   join_fields
   detailed_placement
   estimate_parasitics -placement
@@ -647,26 +657,33 @@ foreach round {1 2 3} {
       lappend bares [list $bare [dict get $sink_counts $name]]
       incr total [dict get $sink_counts $name]
     }
-    set late 0
-    foreach item [lsort -real -decreasing -index 0 $bares] {
-      lassign $item target count
-      incr late $count
-      if {$late > $::env(CTS_LATE_SHARE) * $total} break
+    if {$round == 1} {
+      set late 0
+      foreach item [lsort -real -decreasing -index 0 $bares] {
+        lassign $item target count
+        incr late $count
+        if {$late > $::env(CTS_LATE_SHARE) * $total} break
+      }
+      dict set targets $clock $target
     }
+    set target [dict get $targets $clock]
     set added 0
     set removed 0
     set shared 0
     set spread {}
     set tap_need [dict create]
     foreach tap $mine {
-      set change [expr {int(round(($target - [dict get $means [dict get $tap name]]) / $pad_delay))}]
+      set gap [expr {$target - [dict get $means [dict get $tap name]]}]
+      if {$round == 1} {
+        set change [expr {int(round($gap / $::env(CTS_FIRST_PAD_DELAY)))}]
+      } else {
+        set change [expr {int($gap / $pad_delay)}]
+      }
       dict set tap_need [[[dict get $tap input] getInst] getName] $change
       lappend spread [dict get $means [dict get $tap name]]
     }
-    if {$round == 1} {
-      set need_cache [dict create]
-      set shared [pad_down [[$block findBTerm $clock] getNet] 0]
-    }
+    set need_cache [dict create]
+    set shared [pad_down [[$block findBTerm $clock] getNet] 0]
     foreach tap $mine {
       set change [dict get $tap_need [[[dict get $tap input] getInst] getName]]
       if {$change > 0} {

@@ -57,7 +57,7 @@ proc clock_source {net} {
         set tap [$inst getName]
       }
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {__(clk)?(buf|inv)} $master]} {
+    } elseif {[regexp {__(clk)?(dly)?(buf|inv)} $master]} {
       if {$tap eq "" && [string match clock_tap_* [$inst getName]]} {
         set tap [$inst getName]
       }

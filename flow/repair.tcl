@@ -15,7 +15,7 @@ repair_design_all
 # setup first, with margin, then hold at both corners without giving setup away
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 slack_line repair "setup repair"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 slack_line repair "hold repair"
 
 # legalize
