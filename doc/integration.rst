@@ -5,11 +5,13 @@ The sector-collector ASIC carries four Kasos-TPG blocks, one per chamber
 station. Each is a hard block of 2715.84 x 1705.44 um with its own clock
 trees, power grid, scan chains and eight SRAM macros, and you place it as one
 macro at the chip level. This page gives what you need to place, feed, clock,
-time and test it. Every figure names the run that made it. Run 85, in the
-Layout runs record, built the layouts of release 2.0: ``make signoff`` from a
-clean checkout of commit 24382a8, which built the frozen layout and its
-kit-update ECO and signed both off, followed in the same build folder by
-``make handoff``. Run 78 is the release run of release 1.1.
+time and test it. Every figure names the run that made it. Run 92, in the
+record of the clock balancing runs, built the layouts of release 2.0:
+``make signoff`` from a clean checkout of commit b13c19f, which built the
+frozen layout and its kit-update ECO and signed both off, followed in the
+same build folder by ``make handoff``. Run 85 built the first layouts of
+release 2.0's RTL, with the clock tree of release 1.1, and run 78 is the
+release run of release 1.1.
 
 Changes from release 1.1
 ------------------------
@@ -24,7 +26,7 @@ later (Kasos-TPG interface specification, section Stub output). Move the
 chip's capture of the stubs accordingly.
 
 The outline, the die, the pins and the supply are those of release 1.x. Every
-one of the 168 pins in the frozen and the ECO DEFs of run 85 has the same net,
+one of the 168 pins in the frozen and the ECO DEFs of run 92 has the same net,
 direction, layer, shape and position as in the frozen DEF of run 78, and the
 die area is the same, so no pin moves. The port buffers now stay beside their
 pins, so the pins' own capacitance in the timing models falls to at most
@@ -33,15 +35,26 @@ pins, so the pins' own capacitance in the timing models falls to at most
 
 The hand-off's own timing sessions now read the constraints' input drivers
 and output loads again after they write each timing model, so the slacks in
-the hand-off's logs agree with sign-off's. The timing models are still written
-without input drivers.
+the hand-off's logs agree with sign-off's: in run 92 hold at ff to the
+picosecond and setup at ss within 0.008 ns (0.957 against 0.965 ns frozen,
+0.872 against 0.880 ns on the ECO); the 8 ps were not traced. The timing
+models are still written without input drivers.
 
-.. list-table:: Release 1.1 (run 78) against release 2.0 (run 85)
+The clock tree balances its taps with ``clkdlybuf4s18_2`` delay cells to an
+earlier common time, so the mean ``clk`` insertion at ss falls from 4.370 ns
+(run 78) to 4.104 ns, and from 4.519 to 4.247 ns on the ECO; move the chip's
+tree balance accordingly (section Clocks). The hold cell behind the hit and
+scan inputs is now ``dlymetal6s6s_1``, about 0.05 ns slower at ff, and the
+resets ``rst_n`` and ``reg_rst_n`` get one too, which delays a reset's
+assertion inside the block by that cell's delay (0.4 to 0.5 ns at ss by the
+kit's tables).
+
+.. list-table:: Release 1.1 (run 78) against release 2.0 (run 92)
    :header-rows: 1
 
    * - Figure
      - Run 78
-     - Run 85
+     - Run 92
    * - stub latency, slot ``e``, in ``clk`` cycles
      - 344 + ``e``
      - 350 + ``e``
@@ -53,16 +66,16 @@ without input drivers.
      - 10,238
    * - placed cells, frozen and ECO
      - 42,363 and 42,384
-     - 52,348 and 52,373
+     - 48,962 and 49,000
    * - power on the workload, frozen and ECO
      - 152 and 153 mW
-     - 153 and 154 mW
+     - 151 and 152 mW
    * - worst static IR drop, ECO
      - 1.29% (23.2 mV)
-     - 1.28% (23.0 mV)
+     - 1.27% (22.9 mV)
    * - mean ``clk`` insertion at ss, frozen and ECO
      - 4.370 and 4.519 ns
-     - 4.535 and 4.682 ns
+     - 4.104 and 4.247 ns
    * - flip-flops in the longest scan chain
      - 1,125
      - 1,271
@@ -74,7 +87,7 @@ without input drivers.
      - 17.2 um
 
 The synthesis's own report counts eight cells more than sign-off in both
-releases (39,982 in run 85). The sections below give run 85's figures.
+releases (39,982 in run 92). The sections below give run 92's figures.
 
 Hand-off views
 --------------
@@ -118,10 +131,10 @@ at the slow corner, against a reference register named in each
 Outline and pins
 ----------------
 
-The die is 2715.84 x 1705.44 um with a core of 2695.60 x 1683.68 um (run 85).
+The die is 2715.84 x 1705.44 um with a core of 2695.60 x 1683.68 um (run 92).
 Hits enter on the west edge, stubs leave on the east edge, and the register
 port, clocks, resets and test pins are on the south edge. Coordinates below
-are pin centres from the frozen DEF of run 85, and the ECO keeps them.
+are pin centres from the frozen DEF of run 92, and the ECO keeps them.
 
 .. list-table::
    :header-rows: 1
@@ -168,13 +181,14 @@ to the chip. The abstract marks every such shape as an obstruction.
 Every input and output port other than the two clocks has a ``buf_2`` of
 its own, which a separate flow stage places in the field beside the pin and
 keeps from later repair and legalization. Behind each ``hit_`` and
-``scan_in`` input a ``dlymetal6s4s_1`` hold cell follows the buffer. In run 85
-the farthest buffer (``hit_data[17]``) stands 17.2 um from its pin, centre to
-pin centre, in both final layouts, as the port stage left it. In run 78 the
-clock tree stage still moved the buffers, up to 236 um. The flow's own checks
-fail a final or ECO layout in which a buffer stands more than 20 um from its
-pin. Hold repair added one ``clkdlybuf4s50_1`` behind the buffer of
-``reg_rst_n`` and no cell behind any other input's buffer (run 85, both
+``scan_in`` input, and behind ``rst_n`` and ``reg_rst_n``, a
+``dlymetal6s6s_1`` hold cell follows the buffer. In run 92 the farthest
+buffer (``hit_data[17]``) stands 17.2 um from its pin, centre to pin centre,
+in both final layouts, as the port stage left it. In run 78 the clock tree
+stage still moved the buffers, up to 236 um. The flow's own checks fail a
+final or ECO layout in which a buffer stands more than 20 um from its pin.
+Hold repair added one ``clkdlybuf4s50_1`` behind the hold cell of ``rst_n``
+and no cell behind any other input's buffer or hold cell (run 92, both
 layouts). Each clock pin drives the ``clkbuf_16`` at the root of its trunk.
 The timing models give the capacitance and the limits of each pin. The block
 was signed off with ``sky130_fd_sc_hd__buf_4`` driving each input and 10 fF on
@@ -190,11 +204,11 @@ floorplan: a spine of ``clkbuf_16`` repeaters runs from the pin into the south
 field, east along it into the east field and north through that field, and
 from the south field through a gap between the macro columns into the central
 channel. Each clock gate has copies beside its register clusters (193 copies,
-207 gates in all, run 85). The gates, a buffer over each macro's clock pins
+207 gates in all, run 92). The gates, a buffer over each macro's clock pins
 and taps over clusters of registers and of spare flip-flops join the spine
-through hubs, and the tree builder grows the leaves under them. Delay buffers
-bring every tap to a common arrival, and taps under the same hub or spine
-point share them on the trunk. The latest taps, which hold no more than 5% of the
+through hubs, and the tree builder grows the leaves under them. Delay cells
+(``clkdlybuf4s18_2``, 114 in run 92) bring every tap to a common arrival,
+and taps under the same hub or spine point share them on the trunk. The latest taps, which hold no more than 5% of the
 sinks, keep their own arrival. ``reg_clk`` has one tap, driven from its pin.
 The insertion delay is therefore long. Balance the chip's tree so that the
 chip registers that talk to the block see about the same delay, because the
@@ -209,78 +223,84 @@ port budgets count from the block's registers.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``, frozen, mean
-     - run 85 frozen sign-off
-     - 4.535
-     - 2.514
-     - 1.670
+     - run 92 frozen sign-off
+     - 4.104
+     - 2.302
+     - 1.526
    * - ``clk``, frozen, least to largest
-     - run 85 frozen sign-off
-     - 4.114 to 4.966
-     - 2.271 to 2.743
-     - 1.498 to 1.821
+     - run 92 frozen sign-off
+     - 3.775 to 4.831
+     - 2.100 to 2.683
+     - 1.380 to 1.776
    * - ``reg_clk``, frozen, mean
-     - run 85 frozen sign-off
-     - 2.214
-     - 1.239
-     - 0.830
+     - run 92 frozen sign-off
+     - 2.084
+     - 1.186
+     - 0.797
    * - ``reg_clk``, frozen, least to largest
-     - run 85 frozen sign-off
-     - 2.070 to 2.272
-     - 1.160 to 1.272
-     - 0.778 to 0.853
+     - run 92 frozen sign-off
+     - 1.940 to 2.127
+     - 1.096 to 1.210
+     - 0.734 to 0.812
    * - ``clk``, ECO, mean
-     - run 85 ECO sign-off
-     - 4.682
-     - 2.596
-     - 1.721
+     - run 92 ECO sign-off
+     - 4.247
+     - 2.382
+     - 1.575
    * - ``clk``, ECO, least to largest
-     - run 85 ECO sign-off
-     - 4.260 to 5.111
-     - 2.351 to 2.824
-     - 1.549 to 1.872
+     - run 92 ECO sign-off
+     - 3.921 to 5.026
+     - 2.196 to 2.793
+     - 1.436 to 1.842
    * - ``reg_clk``, ECO, mean
-     - run 85 ECO sign-off
-     - 2.287
-     - 1.280
-     - 0.858
+     - run 92 ECO sign-off
+     - 2.154
+     - 1.226
+     - 0.823
    * - ``reg_clk``, ECO, least to largest
-     - run 85 ECO sign-off
-     - 2.141 to 2.347
-     - 1.201 to 1.314
-     - 0.804 to 0.881
+     - run 92 ECO sign-off
+     - 2.003 to 2.199
+     - 1.131 to 1.251
+     - 0.758 to 0.839
+   * - SRAM clock pins, frozen, least to largest (mean)
+     - run 92 clock report
+     - 3.850 to 4.148 (4.003)
+     - 2.195 to 2.382 (2.292)
+     - 1.451 to 1.579 (1.518)
 
 The ``clk`` figures cover 10,201 registers, the 36 spare flip-flops among
-them, and ``reg_clk`` has 73. All rows are sign-off's arrivals at the register
-clock pins. The 16 clock pins of the SRAM macros are not counted, and their
-arrival is not given for run 85. Sign-off does not report it, and the clock
-report of run 85, which covers the frozen layout only, is not final. In run 78
-they arrived at 3.956 to 4.304 ns at ss in the frozen layout. These figures
-change with every new clock tree, so take them from the clock report or
-sign-off of the layout you integrate.
+them, and ``reg_clk`` has 73. The register rows are sign-off's arrivals at the
+register clock pins. The 16 clock pins of the SRAM macros are not among them;
+their row comes from the project's clock report (``make own-checks``) on the
+frozen layout with sign-off's parasitics, which reads the same register
+means within 0.001 ns. The ECO's SRAM arrivals are not given: the clock
+report covers the frozen layout only. These figures change with every new
+clock tree, so take them from the clock report or sign-off of the layout you
+integrate.
 
 Port timing
 -----------
 
 The constraints give each port a delay against the clock arrival at a
 reference register, which they pick near the mean arrival when the hand-off
-reads them at the slow corner. In the functional constraints of run 85's
+reads them at the slow corner. In the functional constraints of run 92's
 frozen layout the references are
-``g_fit[0].u_fit.u_reciprocal.lower_part[11]$_DFF_P_`` for ``clk`` and
-``u_reg_port.held_wdata[4]$_DFFE_PP_`` for ``reg_clk``. By sign-off's
+``g_bank[5].u_bank.hold1[17]$_DFFE_PP0P_`` for ``clk`` and
+``u_reg_port.held_addr[5]$_DFFE_PP_`` for ``reg_clk``. By sign-off's
 arrivals the ``reg_clk`` reference lies within 0.002 ns of its mean in the
 table above at every corner, and the ``clk`` reference within 0.001 ns of its
-mean at ss and 0.004 ns and 0.002 ns before it at tt and ff. The ECO's
-constraints use ``g_bank[3].u_bank.write_data[22]$_DFF_P_`` for ``clk`` and
+mean at ss and 0.007 ns and 0.003 ns before it at tt and ff. The ECO's
+constraints use ``g_bank[1].u_bank.write_data[30]$_DFF_P_`` for ``clk`` and
 the same ``reg_clk`` register. The ``reg_clk`` reference lies within
 0.002 ns of the ECO's mean at every corner, and the ``clk`` reference within
-0.001 ns at ss but 0.010 ns and 0.009 ns before it at tt and ff. Counted
+0.001 ns at ss but 0.015 ns and 0.024 ns before it at tt and ff. Counted
 from the clock edge at the block's own clock pin, an input must therefore be
 valid by the mean insertion delay plus its input delay, and must not change
 before the mean insertion delay. An output is valid by the mean
 insertion delay plus the period less its output delay, and does not change
 before the mean insertion delay.
 
-.. list-table:: Functional mode, ns after the clock edge at the block's clock pin, frozen layout of run 85
+.. list-table:: Functional mode, ns after the clock edge at the block's clock pin, frozen layout of run 92
    :header-rows: 1
 
    * - Ports
@@ -292,51 +312,51 @@ before the mean insertion delay.
    * - ``hit_*``
      - ``clk``
      - input delay 5.0 max, 0.0 min
-     - valid by 9.53, held to 4.53
-     - valid by 7.51, held to 2.51
-     - valid by 6.67, held to 1.67
+     - valid by 9.10, held to 4.10
+     - valid by 7.30, held to 2.30
+     - valid by 6.53, held to 1.53
    * - ``stub_*``
      - ``clk``
      - output delay 6.2 max, 0.0 min
-     - valid by 10.81, held to 4.53
-     - valid by 8.79, held to 2.51
-     - valid by 7.95, held to 1.67
+     - valid by 10.38, held to 4.10
+     - valid by 8.58, held to 2.30
+     - valid by 7.80, held to 1.53
    * - ``rst_n``, ``scan_in[0:7]``
      - ``clk``
      - input delay 4.99 max (40%), 0.0 min
-     - valid by 9.52, held to 4.53
-     - valid by 7.50, held to 2.51
-     - valid by 6.66, held to 1.67
+     - valid by 9.09, held to 4.10
+     - valid by 7.29, held to 2.30
+     - valid by 6.52, held to 1.53
    * - ``scan_out[0:7]``
      - ``clk``
      - output delay 4.99 max (40%), 0.0 min
-     - valid by 12.02, held to 4.53
-     - valid by 10.00, held to 2.51
-     - valid by 9.16, held to 1.67
+     - valid by 11.59, held to 4.10
+     - valid by 9.79, held to 2.30
+     - valid by 9.01, held to 1.53
    * - ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - input delay 22.0 max, 0.0 min
-     - valid by 24.21, held to 2.21
-     - valid by 23.24, held to 1.24
-     - valid by 22.83, held to 0.83
+     - valid by 24.08, held to 2.08
+     - valid by 23.19, held to 1.19
+     - valid by 22.80, held to 0.80
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - output delay 22.0 max, 0.0 min
-     - valid by 30.21, held to 2.21
-     - valid by 29.24, held to 1.24
-     - valid by 28.83, held to 0.83
+     - valid by 30.08, held to 2.08
+     - valid by 29.19, held to 1.19
+     - valid by 28.80, held to 0.80
    * - ``scan_in[8]``
      - ``reg_clk``
      - input delay 20.0 max (40%), 0.0 min
-     - valid by 22.21, held to 2.21
-     - valid by 21.24, held to 1.24
-     - valid by 20.83, held to 0.83
+     - valid by 22.08, held to 2.08
+     - valid by 21.19, held to 1.19
+     - valid by 20.80, held to 0.80
    * - ``scan_out[8]``
      - ``reg_clk``
      - output delay 20.0 max (40%), 0.0 min
-     - valid by 32.21, held to 2.21
-     - valid by 31.24, held to 1.24
-     - valid by 30.83, held to 0.83
+     - valid by 32.08, held to 2.08
+     - valid by 31.19, held to 1.19
+     - valid by 30.80, held to 0.80
 
 "Valid by" for an input counts from the edge that launches it at the chip, and
 for an output from the edge that launches it in the block. "Held to" counts
@@ -344,7 +364,7 @@ from the next edge. For the ECO's views every time moves by the difference of
 the ECO's mean, up to 0.15 ns later. ``test_mode`` and ``scan_en`` are static
 in both modes and are not timed. In scan shift both clocks run at 50 ns, and
 every ``clk`` port gets 20 ns (40%) of it, so ``scan_in[0:7]`` must be valid
-by 24.53 ns and ``scan_out[0:7]`` is valid by 34.53 ns at ss (run 85, frozen
+by 24.10 ns and ``scan_out[0:7]`` is valid by 34.10 ns at ss (run 92, frozen
 layout).
 
 The budgets are what the block was signed off against, with the clock
@@ -352,11 +372,11 @@ uncertainty of 0.37 ns (setup) and 0.05 ns (hold) on ``clk`` and 1.5 ns and
 0.05 ns on ``reg_clk``, and a derate of 5% on cells and wires. The timing
 models give the block's real windows, which are wider. At ss and with no
 slew at the clock or the pin, the ECO's model asks ``hit_data[0]`` to be
-valid 2.63 ns after the capturing edge at the pin and held to 3.60 ns after
-it, and the whole ``hit_data`` bus to be valid 1.65 ns after the edge and
-held to 3.69 ns. It drives ``stub_data[0]`` 5.66 to 5.76 ns after the edge
-with no load beyond the pin, and the whole ``stub_data`` bus 5.44 to 6.06 ns
-(the hand-off of run 85's layouts). The hand-off's logs warn that the models
+valid 2.13 ns after the capturing edge at the pin and held to 3.20 ns after
+it, and the whole ``hit_data`` bus to be valid 1.14 ns after the edge and
+held to 3.27 ns. It drives ``stub_data[0]`` 5.09 to 5.18 ns after the edge
+with no load beyond the pin, and the whole ``stub_data`` bus 4.84 to 6.00 ns
+(the hand-off of run 92's layouts). The hand-off's logs warn that the models
 leave out path exceptions given with ``-through`` or ``-to``, so that a model
 may be tighter than the block.
 
@@ -409,21 +429,21 @@ drop was not analysed with fewer.
      - Power
      - ``VDD``
      - ``VSS``
-   * - frozen, run 85
-     - 153 mW
+   * - frozen, run 92
+     - 151 mW
+     - 1.27% (22.8 mV)
+     - 1.22% (22.0 mV)
+   * - ECO, run 92
+     - 152 mW
      - 1.27% (22.9 mV)
-     - 1.23% (22.2 mV)
-   * - ECO, run 85
-     - 154 mW
-     - 1.28% (23.0 mV)
-     - 1.24% (22.3 mV)
+     - 1.23% (22.1 mV)
 
 The power is that of the testbench's workload, in which the macros' share
-(105 mW in run 85) rests on the 10 mW figure of the limits, so the drop is an
+(105 mW in run 92) rests on the 10 mW figure of the limits, so the drop is an
 estimate. The limit of 3% per rail holds for the whole path from the chip's
-supply to the block's cells, and the drops add. The ECO takes 1.28% of it, so
-the chip's grid may drop at most 1.72% (31.0 mV) from its supply to the
-ends of the block's straps while it delivers about 86 mA (154 mW at 1.80 V).
+supply to the block's cells, and the drops add. The ECO takes 1.27% of it, so
+the chip's grid may drop at most 1.73% (31.1 mV) from its supply to the
+ends of the block's straps while it delivers about 84 mA (152 mW at 1.80 V).
 
 Resets
 ------
@@ -459,7 +479,7 @@ Chains 0 to 7 hold the ``clk`` flip-flops and chain 8 the ``reg_clk``
 flip-flops, from ``scan_in[i]`` to ``scan_out[i]``. No chain mixes clocks, so
 no lockup latch is needed. The 36 spare flip-flops are in no chain.
 
-.. list-table:: Chain lengths, run 85, the same in the frozen layout and the ECO
+.. list-table:: Chain lengths, run 92, the same in the frozen layout and the ECO
    :header-rows: 1
 
    * - Chain
@@ -469,35 +489,35 @@ no lockup latch is needed. The 36 spare flip-flops are in no chain.
    * - 0
      - ``clk``
      - 1,271
-     - 793
+     - 810
    * - 1
      - ``clk``
      - 1,271
-     - 754
+     - 734
    * - 2
      - ``clk``
      - 1,271
-     - 1,040
+     - 1,043
    * - 3
      - ``clk``
      - 1,271
-     - 1,246
+     - 1,249
    * - 4
      - ``clk``
      - 1,271
-     - 839
+     - 829
    * - 5
      - ``clk``
      - 1,270
-     - 645
+     - 666
    * - 6
      - ``clk``
      - 1,270
-     - 763
+     - 732
    * - 7
      - ``clk``
      - 1,270
-     - 668
+     - 685
    * - 8
      - ``reg_clk``
      - 73
@@ -526,7 +546,7 @@ with an error if a chain breaks, forks, loops or inverts, if a flip-flop is
 reached twice or lies on no chain, if a chain mixes clocks, if a clock gate
 is not held open in shift, or if the order differs in any place from the
 chains that the layout flow stitched and ordered. The ECO keeps the frozen
-layout's chains, and in run 85 the two files differ only in their first
+layout's chains, and in run 92 the two files differ only in their first
 comment line.
 
 The file is plain text with one keyword and its values on each line, and
@@ -573,7 +593,7 @@ without the Verilog escape. The netlist is flat, so the dots and brackets
 belong to the name and mark no hierarchy. For example,
 ``g_bank[1].u_bank.write_word[7]$_DFF_P_`` stands for the escaped identifier
 ``\g_bank[1].u_bank.write_word[7]$_DFF_P_`` of ``kasos_tpg.v``. The header
-and the start of chain 0 read as follows in run 85.
+and the start of chain 0 read as follows in run 92.
 
 .. code-block:: text
 
@@ -592,11 +612,11 @@ and the start of chain 0 read as follows in run 85.
    scan_out scan_out[0]
    clock clk rise
    length 1271
-   gated 793
-   flop u_bus_entry.q[27]$_DFF_PP0_ SCD Q -
+   gated 810
    flop u_bus_entry.q[74]$_DFF_PP0_ SCD Q -
+   flop u_bus_entry.q[10]$_DFF_PP0_ SCD Q -
    ...
-   flop g_bank[0].u_bank.write_word[6]$_DFF_P_ SCD Q g_bank[0].u_bank.u_clock_gate.u_cell_copy_7
+   flop g_bank[4].u_bank.write_nibble[2]$_DFF_P_ SCD Q g_bank[4].u_bank.u_clock_gate.u_cell_copy_7
    ...
    end chain
 
@@ -619,9 +639,9 @@ have its pin and arcs marked "SRAM estimate".
 
 Inside the block the paths into and out of the macros rest on the view. At tt
 and ff the block's worst setup path leaves a macro, in both layouts (the
-hand-off of run 85's layouts).
+hand-off of run 92's layouts).
 
-.. list-table:: Worst slack in ns of the paths at the macros, ECO, the hand-off of run 85's layouts
+.. list-table:: Worst slack in ns of the paths at the macros, ECO, the hand-off of run 92's layouts
    :header-rows: 1
 
    * - Paths
@@ -629,21 +649,21 @@ hand-off of run 85's layouts).
      - tt_025C_1v80
      - ff_n40C_1v95
    * - into the macros, setup
-     - 8.230
-     - 10.035
-     - 10.754
+     - 8.615
+     - 10.229
+     - 10.866
    * - into the macros, hold
-     - 0.599
-     - 0.215
-     - 0.119
+     - 0.370
+     - 0.111
+     - 0.068
    * - out of the macros, setup
-     - 3.433
-     - 4.347
-     - 4.729
+     - 3.164
+     - 4.281
+     - 4.695
    * - out of the macros, hold
-     - 6.066
-     - 6.300
-     - 6.410
+     - 6.055
+     - 6.293
+     - 6.399
 
 The power and the IR drop rest on the 10 mW figure for each macro, not on a
 view.

@@ -870,6 +870,114 @@ and macros.
      - not read
      - not run
      - 50%
+   * - 87
+     - 14_clock_balance
+     - make signoff of 661ec2a, ECO sign-off stopped on a full disk
+     - +0.820
+     - 0
+     - +0.040
+     - not read, 31
+     - 0
+     - 50%
+   * - 88 d
+     - 14_clock_balance
+     - quick sign-off, trial d (not kept)
+     - +1.105
+     - 0
+     - +0.018
+     - not read, 39
+     - not run
+     - not read
+   * - 88 p
+     - 14_clock_balance
+     - quick sign-off, trial p (not kept)
+     - +1.014
+     - 0
+     - +0.033
+     - not read, 38
+     - not run
+     - not read
+   * - 88 t
+     - 14_clock_balance
+     - quick sign-off, trial t (not kept)
+     - +1.177
+     - 0
+     - +0.067
+     - not read, 27
+     - not run
+     - not read
+   * - 88 t2
+     - 14_clock_balance
+     - quick sign-off, trial t2 (not kept)
+     - +1.091
+     - 0
+     - +0.050
+     - not read, 28
+     - not run
+     - not read
+   * - 88 t5
+     - 14_clock_balance
+     - quick sign-off, trial t5
+     - +0.965
+     - 0
+     - +0.048
+     - not read, 20
+     - not run
+     - 50%
+   * - 89
+     - 14_clock_balance
+     - make kit-eco of db133d6, layouts equal to trial t5's
+     - +0.965
+     - 0
+     - +0.048
+     - not read, 20
+     - not run
+     - 50%
+   * - 90
+     - 14_clock_balance
+     - quick sign-off, db133d6 with placement seed 2
+     - +0.969
+     - 0
+     - +0.050
+     - not read, 64
+     - not run
+     - not read
+   * - 90 ECO
+     - 14_clock_balance
+     - quick sign-off
+     - +0.918
+     - 0
+     - +0.053
+     - as run 90
+     - not run
+     - not read
+   * - 91
+     - 14_clock_balance
+     - route, db133d6 with clkdlybuf4s25_2 delay cells, both seeds (not kept)
+     - not read
+     - not read
+     - not read
+     - not read, 29 and 56
+     - not run
+     - not read
+   * - 92
+     - 14_clock_balance
+     - sign-off, release 2.0
+     - +0.965
+     - 0
+     - +0.048
+     - not read, 20
+     - 0
+     - 50%
+   * - 92 ECO
+     - 14_clock_balance
+     - sign-off, release 2.0
+     - +0.880
+     - 0
+     - +0.061
+     - as run 92
+     - 0
+     - 51%
 
 Runs 1 to 11 are the field studies of ``01_fields.rst`` and
 ``02_tracks.rst``; run 8 also stands for a variant with the fit engines in
@@ -906,15 +1014,23 @@ out release 2.0: run 80 on release 1.1's flow, run 81 with the tree's
 buffers moved to their loads, run 82 with the macro field moved west and
 run 84 with a narrower setup repair (neither kept, both stopped at global
 route, whose estimates they give), run 83 with placement seed 2, run 85
-``make signoff`` from a clean checkout of commit 24382a8, whose figures
-``signoff.csv`` now holds, and run 86 the same from commit a777869,
-stopped in its sign-off.
+``make signoff`` from a clean checkout of commit 24382a8, and run 86 the
+same from commit a777869, stopped in its sign-off. Runs 87 to 92
+(``14_clock_balance.rst``) balance the clock tree again: run 87 is ``make
+signoff`` from a clean checkout of commit 661ec2a, whose ECO sign-off
+stopped on a full disk before its conclusion, run 88 the trials of the
+balancing from run 85's placement on 4 threads (the rows give the routed
+ones, frozen layouts), run 89 ``make kit-eco`` of commit db133d6, run 90 the
+same with placement seed 2, run 91 a coarser delay cell on both seeds (not
+kept, not signed off), and run 92 ``make signoff`` from a clean checkout of
+commit b13c19f, release 2.0, whose figures ``signoff.csv`` now holds.
 
 Pictures
 --------
 
 ``kasos_tpg_placed.png`` is the placement of the final flow, and
 ``kasos_tpg_routed.png`` its routed layout, both without the supply grid,
-taps and fillers, at 4 um a pixel, from run 85. ``make pictures`` draws them
+taps and fillers, at 4 um a pixel, from run 92 (the placement is the same
+as run 85's: the flow changed only after it). ``make pictures`` draws them
 again. ``kasos_tpg_congestion.png`` and ``kasos_tpg_congestion_south.png``
-are the congestion maps of run 85's global route (``make congestion-map``).
+are the congestion maps of run 92's global route (``make congestion-map``).
