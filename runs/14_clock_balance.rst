@@ -399,3 +399,18 @@ shift mode (bar 1.5 ns), at ``g_bank[3].u_bank.hold1[3]``, a register of the
 late ``g_bank[3]`` gate copy. The hold cell of ``rst_n`` is followed by one
 ``clkdlybuf4s50_1`` from the hold repair in both layouts, as ``reg_rst_n``'s
 buffer was in run 85.
+
+Release runs
+------------
+
+On run 92's build, with the checkout moved to commit 8080d63 (b13c19f with
+run 92's recorded figures in ``runs/signoff.csv``) and nothing rebuilt,
+``signoff run --release`` ran on each configuration in turn::
+
+    SIGNOFF PASS kasos_tpg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kasos_tpg-kit_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+They took 42 and 47 minutes with ``-j 8``. ``make handoff`` ran beside the
+first of them in the same build folder. CI (``.ci/run`` with an empty HOME)
+passed its seven steps on clean clones of commit b13c19f (7 min 46 s) and of
+commit d62397e (8 min 30 s).

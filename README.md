@@ -14,7 +14,7 @@ one flat block of about 40,000 synthesized cells and eight macros.
 
 | Release | Commit | Decided by | Frozen layout | Kit-update ECO | Mean clk insertion at ss | Hold buffers | Clock delay buffers | Placed cells |
 |---|---|---|---|---|---|---|---|---|
-| 2.0 | 661ec2a | run 85 | SIGNOFF PASS, +0.820 ns setup, +0.040 ns hold | SIGNOFF PASS, +0.771 ns setup, +0.047 ns hold | 4.535 ns | 74 | 176 | 52,348 |
+| 2.0 | b13c19f | run 92 | SIGNOFF PASS, +0.965 ns setup, +0.048 ns hold | SIGNOFF PASS, +0.880 ns setup, +0.061 ns hold | 4.104 ns | 23 | 114 | 48,962 |
 | 1.1 | fe27db1 | run 78 | SIGNOFF PASS, +1.427 ns setup, +0.046 ns hold | SIGNOFF PASS, +1.183 ns setup, +0.051 ns hold | 4.370 ns | 28 | 114 | 42,363 |
 | 1.0 | 1ff06a5 | run 69 | SIGNOFF PASS, +1.227 ns setup, +0.074 ns hold | SIGNOFF PASS, +1.092 ns setup, +0.094 ns hold | 5.47 ns | 1,739 | 585 | 44,217 |
 
@@ -28,7 +28,7 @@ release still builds from its commit.
 
 ## Release 2.0
 
-Release 2.0 is commit 661ec2a. It resolves the side of the hits that the
+Release 2.0 is commit b13c19f. It resolves the side of the hits that the
 fit gathers with both sides in the candidate's bin, which release 1.x put on
 the left: a hit with one side in the bin takes that side, and the others
 are resolved against a least-squares line through the wires of all
@@ -42,35 +42,44 @@ to 84% and the stubs' time-zero error on their own hits falls from 124 to
 which also gives why the plan's 92 to 94% is reached only at the track's
 own hypothesis).
 
-The layout keeps the outline, pins and die area of release 1.x, and the flow
-of release 1.1 with three changes: the port buffers are held at their pins,
-the clock tree's buffers are moved to their loads when they join a field,
-and the hand-off's timing sessions read the constraints' port drivers and
-loads. `make equiv-gates` now proves the clock gate copies equivalent on
-their own. [runs/13_release2.rst](runs/13_release2.rst) records the runs,
-and [runs/12_sizing.rst](runs/12_sizing.rst) a trial of sizing drivers
-ahead of repair that was not kept.
+The layout keeps the outline, pins and die area of release 1.x. The flow
+of release 1.1 changes in five places: the port buffers are held at their
+pins; the clock tree's buffers are moved to their loads when they join a
+field; the tree's delay buffers are `clkdlybuf4s18_2` cells balanced to
+the common time that the first round measures, shared on the trunk in
+every round, under hubs of five taps and spine points of four loads; the
+tree stage's hold repair pads only the paths that miss its margin; and the
+hit, scan and reset inputs get a `dlymetal6s6s_1` at the pin. The hand-off's
+timing sessions read the constraints' port drivers and loads, and `make
+equiv-gates` proves the clock gate copies equivalent on their own.
+[runs/13_release2.rst](runs/13_release2.rst) records the RTL and the first
+layouts (runs 80 to 85), [runs/14_clock_balance.rst](runs/14_clock_balance.rst)
+the clock balancing and the release run (runs 87 to 92), and
+[runs/12_sizing.rst](runs/12_sizing.rst) a trial of sizing drivers ahead of
+repair that was not kept.
 
-Run 85, `make signoff` from a clean checkout of commit 24382a8 (99 minutes
-on 8 threads), gave SIGNOFF PASS for the frozen layout (29 checks passed)
-and for its kit-update ECO (30 checks passed), recorded with `--record`.
-Three of its nine own checks failed on the project's own scripts, not on
-the layouts: the scan chain check stopped at scan links that the repair had
-buffered with pairs of inverters (both netlists), and the job that `make
-equiv-gates` runs was missing from the repository. Commits a777869 and
-13e373b mend the two scripts; no input of the flow or of sign-off changed,
-so the layouts and the sign-off results stand. Release 2.0 is commit
-661ec2a, which adds only records to those. On run 85's build, with the
-checkout moved to 661ec2a and nothing rebuilt, the nine own checks passed, and `signoff
-run --release` gave SIGNOFF PASS for the frozen layout (30 checks, the
-`record` check among them, 38 minutes) and for its ECO (31 checks, 43
-minutes), one after the other. A second `make signoff` from a clean checkout
-(of a777869) was started and stopped in its sign-off, so that the release
-runs could use the machine; `make signoff` from a clean checkout of 661ec2a
-itself was not run. `make handoff` wrote every view of both layouts from
-run 85's build in 1 minute 37 seconds. CI (`.ci/run` with an empty HOME)
-passed its seven steps on a clean clone of commit 24382a8 in 7 minutes 38
-seconds.
+Run 92, `make signoff` from a clean checkout of commit b13c19f (102
+minutes on 8 threads), gave SIGNOFF PASS for the frozen layout (29 checks
+passed) and for its kit-update ECO (30 checks passed), recorded with
+`--record`, and the nine own checks passed. On run 92's build, with the checkout at
+commit 8080d63 (b13c19f with that record), `signoff run --release` gave
+SIGNOFF PASS for the frozen layout (30 checks, the `record` check among
+them, 42 minutes) and for its ECO (31 checks, 47 minutes), one after the
+other. `make handoff`
+wrote every view of both layouts from run 92's build. CI (`.ci/run` with an
+empty HOME) passed its seven steps on a clean clone of b13c19f in 7 minutes
+46 seconds.
+
+Commit 661ec2a was named release 2.0 first, on run 85 (`make signoff` from
+a clean checkout of 24382a8, whose flow equals 661ec2a's): both layouts
+passed, with the mean clk insertion over its aim (4.535 ns, ECO 4.682 ns)
+and more delay and hold buffers than release 1.1. Run 87, `make signoff`
+from a clean checkout of 661ec2a itself, passed the frozen layout and its
+own checks; its ECO sign-off passed every check and then stopped on a full
+disk before writing its conclusion, so it is not a pass. The clock
+balancing of commit db133d6 then met those aims, and release 2.0 moved to
+b13c19f, which adds the open items to it. The layouts of 661ec2a and
+b13c19f have the same RTL, outline and pins.
 
 ## Release 1.1
 
@@ -87,25 +96,25 @@ gave SIGNOFF PASS for both layouts and its own checks passed, and
 
 ## Targets and results
 
-The figures come from run 85 (commit 24382a8) unless a row names another
+The figures come from run 92 (commit b13c19f) unless a row names another
 run. Figures that touch the SRAM macros rest on their typical-only view and
 are estimates.
 
 | Target | Required | Frozen layout | Kit-update ECO |
 |---|---|---|---|
-| Main clock at ss, 1.60 V, 100 C | 80.16 MHz (12.475 ns) | setup slack +0.820 ns, every mode | +0.771 ns on the updated wires |
-| Hold at ff, -40 C, 1.95 V | slack 0 or more | +0.040 ns | +0.047 ns |
+| Main clock at ss, 1.60 V, 100 C | 80.16 MHz (12.475 ns) | setup slack +0.965 ns, every mode | +0.880 ns on the updated wires |
+| Hold at ff, -40 C, 1.95 V | slack 0 or more | +0.048 ns | +0.061 ns |
 | Register port clock, scan shift | 20 MHz, asynchronous | met in both modes | met in both modes |
-| Standard cells | about 36,000 | 39,982 synthesized (2 fit engines), 52,348 placed with scan, clock trunk, repair, port buffers and spares | 52,373 placed |
+| Standard cells | about 36,000 | 39,982 synthesized (2 fit engines), 48,962 placed with scan, clock trunk, repair, port buffers and spares | 49,000 placed |
 | SRAM macros | eight 256x32 | 8, 1,525,700 um2 | unchanged |
 | Sustained hits | 8 per frame | 8.00 (`+test=workload`, 300 frames) | same netlist function |
 | Stub latency | at most 352 cycles | 351 (slot 1); 350 + slot | same |
 | Latency jitter | 0 | 0 | same |
 | Outline | 1.6:1, 44% starting utilization, fixed at RTL freeze | 2695.60 x 1683.68 um core (1.60:1), the core of release 1.x; 45.9% at the start with release 2.0's RTL, 50.4% placed | unchanged |
-| Static IR drop, 10 mW per macro | 3% per rail | 1.27% (22.9 mV), estimate | 1.28% (23.0 mV), estimate |
-| Power on the workload | none | 153 mW, an estimate: 104.7 mW in the macros (80 mW the added 10 mW a macro, the rest their clock pins in their typical view), 48.7 mW the standard cells, the clock's share 24.4 mW | 154 mW, an estimate |
-| Clock at the registers | 150 ps slew at tt | 73.6 ps; 4.535 ns mean insertion at ss, 0.85 ns skew, functional port registers within 0.244 ns | 77.1 ps; 4.682 ns mean insertion at ss, 0.85 ns skew, functional port registers within 0.223 ns |
-| Kit update | no banned cell, at most 10% of placed cells added, removed, resized or moved | 1,042 (1.99%) banned cells | none left; 21 added, 0 removed, 1,060 resized and 870 moved as sign-off counts them: 3.73% (each moved cell is also resized and counts twice; the record of cell changes counts 25 added and 2.07%) |
+| Static IR drop, 10 mW per macro | 3% per rail | 1.27% (22.8 mV), estimate | 1.27% (22.9 mV), estimate |
+| Power on the workload | none | 151 mW, an estimate: 104.7 mW in the macros (80 mW the added 10 mW a macro, the rest their clock pins in their typical view), 46.6 mW the standard cells, the clock's share 22.3 mW | 152 mW, an estimate |
+| Clock at the registers | 150 ps slew at tt | 86.0 ps; 4.104 ns mean insertion at ss, 1.06 ns skew, functional port registers within 0.294 ns | 90.2 ps; 4.247 ns mean insertion at ss, 1.10 ns skew, functional port registers within 0.330 ns |
+| Kit update | no banned cell, at most 10% of placed cells added, removed, resized or moved | 1,033 (2.11%) banned cells | none left; 35 added, 0 removed, 1,052 resized and 836 moved as sign-off counts them: 3.92% (each moved cell is also resized and counts twice; the record of cell changes counts 38 added and 2.22%) |
 | Coverage | 90% lines and branches | 99.5% and 98.6% | |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | |
 
@@ -113,36 +122,35 @@ are estimates.
 
 The flow aims inside sign-off's bars, so that a rebuild with another
 placement still passes ([flow/README.rst](flow/README.rst), section
-Margins). Run 83 is the flow of release 2.0 with placement seed 2 in place
+Margins). Run 90 is the flow of release 2.0 with placement seed 2 in place
 of 1, through the kit-update ECO, judged by sign-off's slack, clocks and
 electrical checks on both configurations. The counts of buffers are per
-1,000 placed cells.
+1,000 placed cells. The functional port registers' figures are sign-off's
+for the func mode at ss; the records of the first release 2.0 gave
+sign-off's largest figure over both modes there, and are corrected in
+[runs/13_release2.rst](runs/13_release2.rst).
 
-| Aim | Run 78, release 1.1 | Run 85, release 2.0 | Run 83, seed 2 |
-|---|---|---|---|
-| hold at ff, both modes, +0.03 ns or more | +0.046 ns, ECO +0.051 ns | +0.040 ns, ECO +0.047 ns | +0.068 ns, ECO +0.064 ns |
-| clock-pin slew at tt, 140 ps or less | 128.5 ps | 73.6 ps, ECO 77.1 ps | 107.6 ps, ECO 114.9 ps |
-| setup at ss on the kit update's wires, positive | +1.183 ns | +0.771 ns | +0.516 ns |
-| functional port registers within 0.40 ns of the mean | 0.234 ns, ECO 0.240 ns | 0.244 ns, ECO 0.223 ns | 0.360 ns or less, ECO 0.348 ns or less |
-| mean clock insertion at ss, 4.5 ns or less | 4.370 ns; ECO 4.519 ns, over | 4.535 ns, over; ECO 4.682 ns, over | 4.492 ns; ECO 4.637 ns, over |
-| clock delay buffers, no more than release 1.1 | 114, 2.69 | 176, 3.36, over | 171, 3.39, over |
-| hold buffers, no more than release 1.1 | 28, 0.66 | 74, 1.41, over | 44, 0.87, over |
+| Aim | Run 78, release 1.1 | Run 85, 661ec2a | Run 92, release 2.0 | Run 90, seed 2 |
+|---|---|---|---|---|
+| hold at ff, both modes, +0.03 ns or more | +0.046 ns, ECO +0.051 ns | +0.040 ns, ECO +0.047 ns | +0.048 ns, ECO +0.061 ns | +0.050 ns, ECO +0.053 ns |
+| clock-pin slew at tt, 140 ps or less | 128.5 ps | 73.6 ps, ECO 77.1 ps | 86.0 ps, ECO 90.2 ps | 84.6 ps, ECO 89.9 ps |
+| setup at ss on the kit update's wires, positive | +1.183 ns | +0.771 ns | +0.880 ns | +0.918 ns |
+| functional port registers within 0.40 ns of the mean | 0.234 ns, ECO 0.240 ns | 0.244 ns, ECO 0.223 ns | 0.294 ns, ECO 0.330 ns | 0.238 ns, ECO 0.244 ns |
+| mean clock insertion at ss, 4.5 ns or less | 4.370 ns; ECO 4.519 ns, over | 4.535 ns, over; ECO 4.682 ns, over | 4.104 ns; ECO 4.247 ns | 4.227 ns; ECO 4.364 ns |
+| clock delay buffers, no more than release 1.1 | 114, 2.69 | 176, 3.36, over | 114, 2.33 | 150, 2.98, over |
+| hold buffers, no more than release 1.1 | 28, 0.66 | 74, 1.41, over | 23, 0.47 | 28, 0.56 |
 
-Setup, hold, the clock slew and the functional port registers hold on both layouts through the kit-update
-ECO. The other aims are missed, each with its figure and cause in
-[signoff/pending](signoff/pending). The fit engines' gate copies in the
-east field are the latest taps, so the common arrival of the tree rises to
-4.45 ns on both layouts. The functional port registers' figures are
-sign-off's for the func mode at ss; the figures first recorded for release
-2.0 (0.431 and 0.428 ns on the first layout) were sign-off's largest over
-both modes, set by a shift-mode port register (`g_fit[0].u_fit.gathered`,
-bar 1.5 ns), and are corrected here from run 85's reports. Run 83's reports
-were not kept, so its functional figures are bounded by the largest over
-both modes that was recorded. The tree has 262 taps and 193 gate
-copies, against 230 and 162 in release 1.1, so more taps wait for the late
-ones, and the tree stage's hold repair, which unlike the global-route one
-still pads ends that meet its margin narrowly, put in 70 hold buffers for
-36 failing ends.
+Setup, hold, the clock slew, the functional port registers and the mean
+insertion hold on both layouts through the kit-update ECO, and the hold
+buffers and the first layout's delay buffers are within release 1.1's
+counts. The second layout's delay buffers are over, with their figure and
+cause in [signoff/pending](signoff/pending): its latest taps set a common
+time 0.12 ns later than the first layout's. The clock skew, which is no
+aim, rose from 0.85 to 1.06 ns on the first layout: one gate copy of
+`g_bank[3]` is the latest tap, 0.46 ns after the common time on the tree
+stage's estimates, one of the late taps (no more than 5% of the sinks) that
+keep their own arrival. The trials that led to these settings are in
+[runs/14_clock_balance.rst](runs/14_clock_balance.rst).
 
 ### Cells as placed
 
@@ -152,36 +160,35 @@ release 2.0 was 36,500 to 38,500. Synthesis with the two fit engines that
 the first synthesis set (`FIT_ENGINES` = 2) gives 39,982. Nothing is padded
 and no function is cut to meet the plan's figure.
 
-| Kind | Run 78, release 1.1 | Run 85, release 2.0 |
-|---|---|---|
-| synthesized logic | 32,566 | 39,867 |
-| logic rebuilt by repair | 1,756 | 0 |
-| repair buffers and inverters | 4,506 | 8,384 |
-| scan enable tree | 408 | 445 |
-| clock tree | 1,893 | 2,313 |
-| clock gate copies | 162 | 193 |
-| clock delay buffers of the trunk | 114 | 176 |
-| hold buffers | 28 | 74 |
-| spares, with their ties | 360 | 360 |
-| SRAM pin drivers | 128 | 128 |
-| antenna diodes and repair cells | 87 and 99 | 75 and 81 |
-| port buffers, and hold cells at inputs | 173 and 43 | 169 and 43 |
-| ties | 40 | 40 |
-| **placed, as sign-off counts them** | **42,363** | **52,348** |
+| Kind | Run 78, release 1.1 | Run 85, 661ec2a | Run 92, release 2.0 |
+|---|---|---|---|
+| synthesized logic | 32,566 | 39,867 | 39,622 |
+| logic rebuilt by repair | 1,756 | 0 | 593 |
+| repair buffers and inverters | 4,506 | 8,384 | 5,189 |
+| scan enable tree | 408 | 445 | 445 |
+| clock tree | 1,893 | 2,313 | 1,836 |
+| clock gate copies | 162 | 193 | 193 |
+| clock delay buffers of the trunk | 114 | 176 | 114 |
+| hold buffers | 28 | 74 | 23 |
+| spares, with their ties | 360 | 360 | 360 |
+| SRAM pin drivers | 128 | 128 | 128 |
+| antenna diodes and repair cells | 87 and 99 | 75 and 81 | 103 and 98 |
+| port buffers, and hold cells at inputs | 173 and 43 | 169 and 43 | 173 and 45 |
+| ties | 40 | 40 | 40 |
+| **placed, as sign-off counts them** | **42,363** | **52,348** | **48,962** |
 
 The fit engines add 6,721 synthesized cells ([runs/13_release2.rst](runs/13_release2.rst),
-section RTL and synthesis). The repair cells rose by 2,100: the tree
-stage's setup repair, with one end 14 ps short of its margin, sized every
-cell and then traded sizes for 3,771 buffers and inverters, 1,138 of the
-older ones taken out, for area. A narrower repair that changes only a few
-cells left too little setup for the kit update's wires (run 84) and was not
-kept. The power rose from 152 mW to 153 mW and the clock's share fell from
-25.1 mW to 24.4 mW on the same workload; the IR drop is 1.27% against
-1.28%.
+section RTL and synthesis). In run 85 the tree stage's setup repair, with
+one end 14 ps short of its margin, sized every cell and then traded sizes
+for 3,771 buffers and inverters for area; on the tree of run 92 it added
+26 buffers. The delay buffers are `clkdlybuf4s18_2` cells in run 92 and
+`clkbuf_8` before. The power fell from 153 mW (run 85) to 151 mW and the
+clock's share from 24.4 mW to 22.3 mW on the same workload; the IR drop is
+1.27% in both.
 
 ## Status
 
-Release 2.0 has **SIGNOFF PASS** for both layouts (run 85), as releases 1.1
+Release 2.0 has **SIGNOFF PASS** for both layouts (run 92), as releases 1.1
 (run 78) and 1.0 (run 69) had; what was run on which commit is under
 Release 2.0 above. The ECO holds every unchanged cell in place and was
 signed off with the updated Liberty and the updated extraction rules, which
@@ -215,28 +222,30 @@ configuration; the hand-off views with the scan chain description; the flow
 through global placement in CI with the equivalence check, sign-off's early
 checks and the floorplan and scan check; the scan shift simulation through
 the chains of both netlists, the four-state simulation and the equivalence
-of the clock gate copies; setup, hold, the clock slew and the functional port registers on two layouts
-through the kit-update ECO.
+of the clock gate copies; setup, hold, the clock slew, the functional port
+registers, the mean clock insertion and the hold-buffer count on two
+layouts through the kit-update ECO, and the delay-buffer count on the
+first.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or below:
 
-- The mean clk insertion at ss is 4.535 ns on the first layout and 4.492 ns
-  on the second, and their kit-update ECOs read 4.682 and 4.637 ns,
-  over the aim of 4.5 ns: the fit engines' gate copies in the east field
-  are the latest taps.
-- Per 1,000 placed cells the layouts have 3.36 and 3.39 clock delay buffers
-  and 1.41 and 0.87 hold buffers, against release 1.1's 2.69 and 0.66: more
-  taps wait for the late ones, and the tree stage's hold repair still pads
-  ends that meet its margin narrowly.
-- The tree stage's setup repair adds about 3,800 buffers and inverters for
-  area after sizing every cell, for one end 14 ps short of its margin; the
-  narrower repair left too little setup (run 84).
-- Global routing ends 31 tracks over its adjusted capacity on 31 gcell
-  edges (267 on 265 on the second layout), all with free tracks. Detailed
+- The second layout (placement seed 2, run 90) has 2.98 clock delay
+  buffers per 1,000 placed cells against release 1.1's 2.69: its latest
+  taps put the common time 0.12 ns later than the first layout's.
+- Global routing ends 20 tracks over its adjusted capacity on 20 gcell
+  edges (64 on 64 on the second layout), all with free tracks. Detailed
   routing closes with no violation on both layouts.
-- Sign-off's comparison of the RTL with the final netlist passes, but 348
-  of its 31,249 compare points, in the fit engines' accumulators, rest on
-  20,000 random cycles rather than a proof (230 of 27,733 in release 1.1).
+- The flow's own fast-corner session reads the hit inputs' hold about
+  0.13 ns more optimistic than sign-off (trial d of run 88: +0.169 ns
+  against +0.018 ns on `hit_data[0]`). It times both corners in one
+  session, on the largest extraction rules, and picks one reference
+  register for both; which of these makes the difference was not traced.
+  The hold of the hit, scan and reset inputs rests on the hold cells at
+  their pins, not on the flow's repair.
+- Sign-off's comparison of the RTL with the final netlist passes, but
+  350 (ECO 352) of its 31,249 compare points, in the fit engines' accumulators,
+  rest on 20,000 random cycles rather than a proof (230 of 27,733 in
+  release 1.1).
 - The flow's own extraction reads a 0.05 ns hold miss at ff from the bus
   entry to the midway register that sign-off's extraction does not (run
   51); the hand-off views use sign-off's.
