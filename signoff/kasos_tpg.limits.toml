@@ -118,10 +118,13 @@ max = 352
 figure = "bench_latency_jitter_cycles"
 max = 0
 
-# outline fixed at RTL freeze: 44% starting utilization at 1.6:1 gives a
-# core of 2695.60 x 1683.68 um and a die of 2715.84 x 1705.44 um; the bounds
-# lie within one row's area of that die
+# outline fixed at RTL freeze: the RTL of release 2.0 measures 558,137 um2 of
+# standard cells with scan and 1,525,700 um2 of macros, so 44% starting
+# utilization at 1.6:1 gives a core of 2752.64 x 1719.04 um (5,984 sites by
+# 632 rows, 44.04%) and, with margins of 10.12 um west and east and 10.88 um
+# north and south, a die of 2772.88 x 1740.80 um, 4,827,030 um2; a die one
+# row taller or shorter (4,834,572 or 4,819,487 um2) falls outside the bounds
 [[goal]]
 figure = "die_area_um2"
-min = 4628000
-max = 4636000
+min = 4824000
+max = 4831000
