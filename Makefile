@@ -69,7 +69,7 @@ THREADS=$(ROUTE_THREADS) STAGE_IN=$(3) STAGE_OUT=$(2) $(LAYOUT_RUN_WIDE) $(1) 2>
 @test -s $(2).odb
 endef
 
-.PHONY: all kit synth cells floorplan pins grid taps scan place report picture \
+.PHONY: all kit synth cells floorplan pins pin-table power-sources grid taps scan place report picture \
 	check-place equiv-place equiv-gates equiv-gates-fault signoff-early versions clean FORCE \
 	fields gates stitch ports spares cts chains repair groute route eco fill final gds pictures signoff signoff-quick equiv-final kit-margin \
 	kit-update kit-eco kit-eco-gds signoff-kit-eco handoff congestion-map repair-causes
@@ -109,7 +109,7 @@ floorplan: $(LAYOUT)/1_floorplan.odb
 $(STAMPS)/floorplan.hash: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF) flow/floorplan.py flow/floorplan.tcl flow/cells.py,\
 	$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(CORE_SIZE) $(MACRO_CHANNEL) $(MACRO_SOUTH_STRIP) $(MACRO_SIDE_CHANNEL) $(MACRO_WEST_FIELD) \
-	$(MACRO_HALO) $(MACRO_EDGE_GRID) $(MACRO_EDGE_OFFSET) $(DRIVER_KEEPOUT_DEPTH) \
+	$(MACRO_HALO) $(MACRO_EDGE_GRID) $(MACRO_EDGE_OFFSET) $(MACRO_EDGE_TOLERANCE) $(SOUTH_FIELD_MARGIN) $(SOUTH_FIELD_GAP) $(DRIVER_KEEPOUT_DEPTH) \
 	$(FIELD_WEST) $(FIELD_EAST) $(FIELD_DENSITY) $(BUS_ENTRY) $(BUS_MIDWAY) $(BUS_REGION_WIDTH))
 
 $(LAYOUT)/1_floorplan.odb: $(STAMPS)/floorplan.hash
@@ -127,6 +127,20 @@ $(STAMPS)/pins.hash: $(LAYOUT)/1_floorplan.odb FORCE
 $(LAYOUT)/2_pins.odb: $(STAMPS)/pins.hash
 	python3 flow/pins.py --netlist $(SYNTH_NETLIST) --plan $(FLOORPLAN_PLAN) --out $(PIN_PLAN)
 	$(call layout_stage,flow/pins.tcl,$(LAYOUT)/2_pins,$(LAYOUT)/1_floorplan)
+
+# pin positions of release 2.0's outline and this one, from the plans of both
+pin-table: $(LAYOUT)/pin_table.rst
+
+$(LAYOUT)/pin_table.rst: $(LAYOUT)/2_pins.odb flow/pins.py flow/floorplan.py flow/config.mk
+	python3 flow/floorplan.py --outline RELEASE_2_0_ --netlist $(SYNTH_NETLIST) --lib $(LIB_SLOW) --lib $(SRAM_LIB) --macro-lef $(SRAM_LEF) \
+	  --out $(LAYOUT)/floorplan_plan_2_0.tcl
+	python3 flow/pins.py --netlist $(SYNTH_NETLIST) --plan $(FLOORPLAN_PLAN) --out $(LAYOUT)/pin_plan_table.tcl \
+	  --reference-plan $(LAYOUT)/floorplan_plan_2_0.tcl --table $@
+	cmp $(LAYOUT)/pin_plan_table.tcl $(PIN_PLAN)
+
+# sign-off's supply feed points, from the grid, for the [power] tables of signoff/*.toml
+power-sources: $(LAYOUT)/3_grid.odb
+	python3 flow/power_sources.py --def $(LAYOUT)/3_grid.def
 
 # power grid
 grid: $(LAYOUT)/3_grid.odb
@@ -160,7 +174,7 @@ $(LAYOUT)/5_scan.odb: $(STAMPS)/scan.hash
 fields: $(LAYOUT)/5_fields.odb
 
 $(STAMPS)/fields.hash: $(LAYOUT)/5_scan.odb FORCE
-	$(call stamp,$(LAYOUT)/5_scan.odb flow/fields.tcl flow/open.tcl,$(SOUTH_FIELD) $(SOUTH_FIELD_BOX))
+	$(call stamp,$(LAYOUT)/5_scan.odb $(FLOORPLAN_PLAN) flow/fields.tcl flow/open.tcl,$(SOUTH_FIELD))
 
 $(LAYOUT)/5_fields.odb: $(STAMPS)/fields.hash
 	$(call layout_stage,flow/fields.tcl,$(LAYOUT)/5_fields,$(LAYOUT)/5_scan)
@@ -442,7 +456,7 @@ congestion-map: runs/kasos_tpg_congestion.png
 
 runs/kasos_tpg_congestion.png: $(LAYOUT)/11_groute.odb flow/congestion.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/11_groute.def PICTURE=$@ CONGESTION_REPORT=$(REPORTS)/congestion_final.rpt \
-	  CLOSE_UP_AREA="$(SOUTH_FIELD_BOX)" CLOSE_UP=runs/kasos_tpg_congestion_south.png \
+	  CLOSE_UP_AREA="$$(sed -n 's/^set south_field {\(.*\)}/\1/p' $(FLOORPLAN_PLAN))" CLOSE_UP=runs/kasos_tpg_congestion_south.png \
 	  openroad -no_splash -gui -exit flow/congestion.tcl > $(LOGS)/congestion_map.log 2>&1
 	@test -s $@
 

@@ -28,15 +28,23 @@ export BANNED_SHARE_PCT = 6
 
 # floorplan: starting utilization of cells with scan and macros, core width over height
 export CORE_UTILIZATION = 44
-# The core was fixed at 44% with the RTL of release 1.x and stays for the
-# chip's floorplan. Release 2.0's fit engines fill it to 45.9%, and 46% is
-# the most at which the design review lets it be laid out (DR-24).
-export START_UTILIZATION_MAX = 46
+# The outline is fixed at RTL freeze. The RTL frozen for release 2.0
+# measures 494,061 um2 of cells, 64,076 um2 added by scan and 1,525,700 um2
+# of macros: at 44% and 1.6:1 that is a core of 5,984 sites by 632 rows
+# (44.04%), rows rounded down as release 1.x's were. The floorplan check
+# holds the starting utilization to the target within the tolerance (points).
+export START_UTILIZATION_TOLERANCE = 0.1
 export CORE_ASPECT = 1.6
 export CORE_MARGIN = 10
-# fixed outline {width height} of the core, derived at 44% from the
-# synthesized area with scan (415,900 + 56,700 um2) and the macros (1,525,700 um2)
-export CORE_SIZE = 2695.60 1683.68
+# fixed outline {width height} of the core
+export CORE_SIZE = 2752.64 1719.04
+
+# Release 2.0's outline, kept so that the pin table of both releases can be
+# rebuilt: the core of release 1.x and its macro rows
+export RELEASE_2_0_CORE_SIZE = 2695.60 1683.68
+export RELEASE_2_0_MACRO_CHANNEL = 250
+export RELEASE_2_0_MACRO_SOUTH_STRIP = 440
+export RELEASE_2_0_MACRO_EDGE_TOLERANCE = 0.5
 
 # macro field: two rows of four, read edges on the central channel
 # The south strip below the lower row holds the tables, register port and
@@ -45,13 +53,23 @@ export CORE_SIZE = 2695.60 1683.68
 # channel of 204 um, global routing overflowed in the south field and beside
 # the vote loops; channels of 230 and 250 um cut the first route's overflow
 # from 478 to 168 and 69 tracks (runs 20, 22 and 26).
-export MACRO_CHANNEL = 250
+# Release 2.1's 13 rows go to the channel. Release 2.0's 20 overflowing
+# global-route edges (run 92) lay 17 in the channel and at its east mouth and
+# 3 in the south field. Of the splits that the macro edge grid allows, 13, 8
+# and 5 rows in the channel with 0, 5 and 8 in the south strip overflowed by
+# 2, 28 and 47 tracks at the first global route (run 93).
+export MACRO_CHANNEL = 280
 export MACRO_SOUTH_STRIP = 440
 export MACRO_SIDE_CHANNEL = 60
 export MACRO_WEST_FIELD = 240
 export MACRO_HALO = 4
+# The macros' top edges stand just above a line of the global router's
+# 6.9 um grid: 0.8 um above it routed, 2.5 and 3.6 overflowed. Within 0.5 um
+# of 0.8 no split of the 13 rows between the strip and the channel left the
+# north strip as it was, so the edges may stand 0.1 to 1.5 um above a line.
 export MACRO_EDGE_GRID = 6.9
 export MACRO_EDGE_OFFSET = 0.8
+export MACRO_EDGE_TOLERANCE = 0.7
 
 # units held to the fields at either end of the data flow, and the broadcast bus registers
 # The sequencer, drift unit and tables are left free: holding them to the west
@@ -66,9 +84,12 @@ export BUS_ENTRY = u_bus_entry
 export BUS_MIDWAY = u_bus_mid
 export BUS_REGION_WIDTH = 120
 
-# south field for the tables and their readers, {x1 y1 x2 y2} in um below the lower macro row
+# south field for the tables and their readers: under the lower row's two
+# east columns, from the core's south edge to the gap below the macros, and
+# past the columns by the margin on either side (um)
 export SOUTH_FIELD = u_regfile. u_reg_port. u_vote_sequencer.
-export SOUTH_FIELD_BOX = 1300 11 2380 418
+export SOUTH_FIELD_MARGIN = 30
+export SOUTH_FIELD_GAP = 33.5
 
 # sites kept for the drivers of the slew-limited SRAM pins
 export DRIVER_CELL = sky130_fd_sc_hd__buf_8
@@ -99,7 +120,7 @@ export MAX_ROUTING_LAYER = met4
 # global placement
 export PLACE_DENSITY = 0.55
 export PLACE_SEED = 1
-export PAD_UNITS = ^(u_regfile\.|g_bank)
+export PAD_UNITS = ^(u_regfile\.|g_bank|u_bus_mid)
 
 # scan enable tree: leaf buffers over geographic clusters of at most this many
 # pins no wider than the span (um), stronger buffers above them each driving at

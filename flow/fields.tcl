@@ -44,7 +44,8 @@ proc hold_to_field {name box prefixes} {
 # and the vote sequencer to the south strip beside the register pins: wide
 # table buses join them, and left free they crowded the east end of the
 # channel and its side channels.
-set south [lmap value $::env(SOUTH_FIELD_BOX) {ord::microns_to_dbu $value}]
+source $::env(FLOORPLAN_PLAN)
+set south [lmap value $south_field {ord::microns_to_dbu $value}]
 set members [hold_to_field south $south $::env(SOUTH_FIELD)]
 puts "fields: $members cells of $::env(SOUTH_FIELD) held to the south field"
 

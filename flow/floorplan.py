@@ -16,8 +16,12 @@ SITE_WIDTH = 0.46
 GRID = 0.005
 
 
+# prefix of the settings of an earlier outline, which take the place of the current ones where set
+OUTLINE_PREFIX = ""
+
+
 def setting(name):
-    value = os.environ.get(name)
+    value = os.environ.get(OUTLINE_PREFIX + name, os.environ.get(name)) if OUTLINE_PREFIX else os.environ.get(name)
     if value is None:
         sys.exit(f"floorplan: {name} is not set")
     return value
@@ -98,9 +102,9 @@ def edge_rows(core_y, height, grid, offset, tolerance=0.5):
     return rows
 
 
-def macro_rows(middle, channel, core_y, height, grid, offset):
+def macro_rows(middle, channel, core_y, height, grid, offset, tolerance):
     """The two macro rows around the middle whose channel comes nearest the one asked for."""
-    rows = edge_rows(core_y, height, grid, offset)
+    rows = edge_rows(core_y, height, grid, offset, tolerance)
     best = None
     for low, low_error in rows:
         for high, high_error in rows:
@@ -120,7 +124,11 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--macro-lef", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--outline", default="",
+                        help="prefix of the settings of an earlier outline (such as RELEASE_2_0_), to plan that outline again")
     args = parser.parse_args()
+    global OUTLINE_PREFIX
+    OUTLINE_PREFIX = args.outline
 
     macro = setting("SRAM")
     utilization = float(setting("CORE_UTILIZATION")) / 100.0
@@ -132,10 +140,13 @@ def main():
     halo = float(setting("MACRO_HALO"))
     edge_grid = float(setting("MACRO_EDGE_GRID"))
     edge_offset = float(setting("MACRO_EDGE_OFFSET"))
+    edge_tolerance = float(setting("MACRO_EDGE_TOLERANCE"))
     keepout_depth = float(setting("DRIVER_KEEPOUT_DEPTH"))
     bus_width = float(setting("BUS_REGION_WIDTH"))
     field_density = float(setting("FIELD_DENSITY"))
     south_strip = float(setting("MACRO_SOUTH_STRIP"))
+    south_margin = float(setting("SOUTH_FIELD_MARGIN"))
+    south_gap = float(setting("SOUTH_FIELD_GAP"))
 
     # measure the cell area with scan, and the macro area
     library = cells.read_liberty(args.lib)
@@ -164,7 +175,7 @@ def main():
         sys.exit(f"floorplan: expected 8 macros of {macro}, found {macro_count}")
 
     # size the core for the starting utilization, long side west to east
-    fixed = setting("CORE_SIZE").split() if os.environ.get("CORE_SIZE") else []
+    fixed = setting("CORE_SIZE").split() if os.environ.get(OUTLINE_PREFIX + "CORE_SIZE", os.environ.get("CORE_SIZE")) else []
     if fixed:
         core_w, core_h = map(float, fixed)
         print(f"floorplan: fixed core {core_w} x {core_h} um")
@@ -187,7 +198,7 @@ def main():
     if west_field + field_w > core_w:
         sys.exit(f"floorplan: the macro field ({west_field + field_w:.0f} um with the west field) is wider than the core")
     middle = core_y + south_strip + height + channel / 2
-    low_y, low_error, high_y, high_error = macro_rows(middle, channel, core_y, height, edge_grid, edge_offset)
+    low_y, low_error, high_y, high_error = macro_rows(middle, channel, core_y, height, edge_grid, edge_offset, edge_tolerance)
     print(f"floorplan: macro top edges {low_error:.2f} and {high_error:.2f} um off the {edge_grid} um grid plus {edge_offset}; central channel {high_y - low_y - height:.2f} um")
     slots = []
     for y, orient in ((low_y, "R0"), (high_y, "MX")):
@@ -248,6 +259,11 @@ def main():
         ("bus_midway", (midway, channel_y1, midway + bus_width, channel_y2), setting("BUS_MIDWAY")),
     ]
     fields = [field for field in fields if field[2].strip()]
+    # the south field under the two east columns of the lower row, from the
+    # core's south edge to a gap below the macros, reaching past the field's
+    # east edge by the margin
+    south_field = (slots[2][0] - south_margin, core_y + 0.12, slots[3][0] + width + south_margin, low_y - south_gap)
+    print(f"floorplan: south field {south_field[2] - south_field[0]:.0f} x {south_field[3] - south_field[1]:.0f} um")
     for name, box, units in fields:
         print(f"floorplan: {name} field {box[2] - box[0]:.0f} x {box[3] - box[1]:.0f} um for {units}")
 
@@ -259,6 +275,7 @@ def main():
         f"set die_area {{0 0 {die_w} {die_h}}}",
         f"set core_area {{{on_grid(core_x)} {on_grid(core_y)} {on_grid(core_x + core_w)} {on_grid(core_y + core_h)}}}",
         f"set channel_middle {on_grid(channel_middle)}",
+        f"set south_field {{{' '.join(str(on_grid(v)) for v in south_field)}}}",
         "set macro_slots {",
         *[f"  {{{x} {y} {orient}}}" for x, y, orient in slots],
         "}",

@@ -121,7 +121,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Give the cells of the register file and the vote banks a free site on either
 # side. Their multiplexers, which read whole tables and bank words, are wired
 # densely, and packed at the placer's density they overflowed global routing
-# in the south field and beside the vote loops (runs 31 and 37).
+# in the south field and beside the vote loops (runs 31 and 37). The midway
+# bus registers get the same: packed against the west edge of their field,
+# beside the second column's read corner, they held 15 of the 26 overflowing
+# edges of the second layout (run 93).
 set padded [lmap inst [$block getInsts] {expr {[regexp $::env(PAD_UNITS) [$inst getName]] ? [$inst getName] : [list]}}]
 set_placement_padding -instances [get_cells $padded] -left 1 -right 1
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)

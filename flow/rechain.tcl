@@ -510,6 +510,88 @@ dict for {clock indices} $clock_chains {
   set dealt [deal_leaves [lmap item $by_middle {lindex $item 0}] [lmap item $by_middle {lindex $item 2}] $parts]
   puts "rechain: $clock, [llength $parts] leaves dealt to chains [lmap item $by_middle {lindex $item 0}] west to east"
   set plan [dict merge $plan $dealt]
+  dict set chain_order $clock [lmap item $by_middle {lindex $item 0}]
+}
+
+# A chain must begin and end on flip-flops that may end a chain. A band of
+# gated leaves can leave a chain with fewer than two such parts (one chain of
+# the placement from seed 2 had one), so trade single flip-flops with the
+# nearest chain of the clock that has the most to spare.
+proc ready_parts {parts} {
+  llength [lsearch -all -index 2 $parts 1]
+}
+
+proc take_unit {parts want_ready toward_x} {
+  set best ""
+  set part_index 0
+  foreach part $parts {
+    set unit_index 0
+    foreach unit [lindex $part 4] {
+      if {[lindex $unit 2] == $want_ready && [llength [lindex $unit 4]] == 1} {
+        set distance [expr {abs([lindex $unit 0] - $toward_x)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $part_index $unit_index]
+        }
+      }
+      incr unit_index
+    }
+    incr part_index
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  lassign $best distance part_index unit_index
+  set part [lindex $parts $part_index]
+  set unit [lindex $part 4 $unit_index]
+  set rest [lreplace [lindex $part 4] $unit_index $unit_index]
+  if {[llength $rest]} {
+    set parts [lreplace $parts $part_index $part_index [make_part [lindex $part 3] $rest]]
+  } else {
+    set parts [lreplace $parts $part_index $part_index]
+  }
+  list $unit $parts
+}
+
+proc middle_x {parts} {
+  set sum 0
+  set count 0
+  foreach part $parts {
+    set weight [part_size $part]
+    incr sum [expr {[lindex $part 0] * $weight}]
+    incr count $weight
+  }
+  expr {$count ? $sum / $count : 0}
+}
+
+dict for {clock order} $chain_order {
+  foreach index $order {
+    while {[ready_parts [dict get $plan $index]] < 2} {
+      set position [lsearch -exact $order $index]
+      set donor ""
+      foreach other $order {
+        set spare [expr {[ready_parts [dict get $plan $other]] - 2}]
+        if {$other == $index || $spare < 1} continue
+        set distance [expr {abs([lsearch -exact $order $other] - $position)}]
+        if {$donor eq "" || $distance < [lindex $donor 1] || ($distance == [lindex $donor 1] && $spare > [lindex $donor 2])} {
+          set donor [list $other $distance $spare]
+        }
+      }
+      if {$donor eq ""} {
+        error "rechain: chain $index has fewer than two parts that may end it, and no chain of $clock can spare one"
+      }
+      set donor [lindex $donor 0]
+      set taken [take_unit [dict get $plan $donor] 1 [middle_x [dict get $plan $index]]]
+      set given [take_unit [dict get $plan $index] 0 [middle_x [dict get $plan $donor]]]
+      if {$taken eq "" || $given eq ""} {
+        error "rechain: chains $index and $donor have no single flip-flops to trade"
+      }
+      lassign $taken ready_unit donor_parts
+      lassign $given plain_unit own_parts
+      dict set plan $index [concat $own_parts [list [make_part [lindex $ready_unit 3] [list $ready_unit]]]]
+      dict set plan $donor [concat $donor_parts [list [make_part [lindex $plain_unit 3] [list $plain_unit]]]]
+      puts "rechain: chain $index takes a flip-flop that may end it from chain $donor"
+    }
+  }
 }
 
 # Charge a step between leaves of different taps as 50 um of wire, since the

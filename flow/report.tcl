@@ -99,9 +99,22 @@ report_checks {*}$fields -from $macros_read -to $banks > $reports/place_vote_loo
 report_checks {*}$fields -from $banks -to $banks > $reports/place_bank.txt
 report_checks {*}$fields -from $bus > $reports/place_broadcast.txt
 report_checks {*}$fields -from $engines -to $engines > $reports/place_fit.txt
-foreach kind {worst vote_loop bank broadcast fit} {
+
+# the paths that grow with the outline: the bus to the east field, and the
+# south field to the vote banks and the east field
+set south [get_cells -quiet {u_regfile* u_reg_port* u_vote_sequencer*}]
+set east [get_cells -quiet {g_fit* u_frame_buffer* u_selector* u_stub_output*}]
+report_checks {*}$fields -from $bus -to $east > $reports/place_bus_to_east.txt
+report_checks {*}$fields -from $south -to $banks > $reports/place_south_to_banks.txt
+report_checks {*}$fields -from $south -to $bus > $reports/place_south_to_bus.txt
+report_checks {*}$fields -from $south -to $east > $reports/place_south_to_east.txt
+foreach kind {worst vote_loop bank broadcast fit bus_to_east south_to_banks south_to_bus south_to_east} {
   set text [read [set file [open $reports/place_$kind.txt]]]
   close $file
+  if {![string match "*Startpoint*" $text]} {
+    puts "report: $kind path none"
+    continue
+  }
   regexp {Startpoint: (\S+)} $text -> start
   regexp {Endpoint: (\S+)} $text -> end
   regexp {(-?[\d.]+)\s+slack} $text -> slack

@@ -246,9 +246,9 @@ def main():
                 twin = re.sub(r"__(e?df)", r"__s\1", cell) if PLAIN_FLOP.match(cell) else cell
                 start_area += library[twin][0]
             start = 100.0 * start_area / core_area
-            most = number(settings, "START_UTILIZATION_MAX")
-            check("starting utilization", target - 1.0 <= start <= most,
-                  f"{start:.1f}% of the core, target {target:.0f}%, at most {most:g}% on the fixed core")
+            tolerance = number(settings, "START_UTILIZATION_TOLERANCE")
+            check("starting utilization", abs(start - target) <= tolerance,
+                  f"{start:.2f}% of the core, target {target:.1f}% within {tolerance:g} point")
         placed_area = 0.0
         for master, *_ in components.values():
             if master not in sizes:

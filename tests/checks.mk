@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-OWN_CHECKS = scan-sim scan-sim-eco eco-frozen eco-banned port-buffers port-buffers-eco fourstate clock-report equiv-gates
+OWN_CHECKS = scan-sim scan-sim-eco eco-frozen eco-banned port-buffers port-buffers-eco fourstate clock-report equiv-gates pin-table-doc
 OWN_RESULTS = $(BUILD)/own_checks
 SCAN_CHAINS ?= $(LAYOUT)/scan_chains.txt
 SRAM_MODEL = tests/models/$(SRAM).v
@@ -55,6 +55,10 @@ fourstate: synth
 # clock skew and insertion delay by corner and mode, a report only
 clock-report:
 	bash tests/clock/clock_report.sh $(CLOCK_LAYOUT) $(SIGNOFF_PARASITICS) $(OWN_RESULTS)/clock
+
+# the pin table of the integration notes, rebuilt from both outlines
+pin-table-doc: pin-table
+	diff -u doc/pin_table.rst $(LAYOUT)/pin_table.rst && echo "pin-table-doc: doc/pin_table.rst matches the rebuilt table"
 
 # every own check, each run to its end
 own-checks:
