@@ -28,3 +28,8 @@ GDS_RUN = klayout -zz -r flow/gds.py
 # ends that meet the margin narrowly, which put 1,441 buffers on the global
 # routes for 9 ends under the margin (run 69).
 export HOLD_REPAIR_ARGS = -hold_missed_only
+
+# Timing sessions that stand for sign-off's time each input of a gate on its
+# own, as sign-off's timer does. Timed as switching together, release 2.0's
+# worst setup path at ss read 8 ps under sign-off's (0.957 against 0.965 ns).
+export TIMING_SETTINGS = set_joint_inputs 0
