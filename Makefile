@@ -72,7 +72,7 @@ endef
 .PHONY: all kit synth cells floorplan pins pin-table power-sources grid taps scan place report picture \
 	check-place equiv-place equiv-gates equiv-gates-fault signoff-early versions clean FORCE \
 	fields gates stitch ports spares cts chains repair groute route eco fill final gds pictures signoff signoff-quick equiv-final kit-margin \
-	kit-update kit-eco kit-eco-gds signoff-kit-eco handoff congestion-map repair-causes
+	kit-update kit-eco kit-eco-gds signoff-kit-eco handoff congestion-map repair-causes timing-agreement
 
 all: report
 
@@ -276,7 +276,7 @@ repair: $(LAYOUT)/10_repair.odb
 
 $(STAMPS)/repair.hash: $(CHAINED).odb FORCE
 	$(call stamp,$(CHAINED).odb $(SDC_FILES) flow/repair.tcl flow/scenes.tcl flow/padding.tcl,\
-	$(RC_SCALE_SLOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_REPAIR_ARGS) $(TEST_PORTS) $(DONT_USE_LAYOUT))
+	$(RC_SCALE_SLOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_REPAIR_ARGS) $(TEST_PORTS) $(DONT_USE_LAYOUT) $(TIMING_SETTINGS))
 
 $(LAYOUT)/10_repair.odb: $(STAMPS)/repair.hash
 	$(call route_stage,flow/repair.tcl,$(LAYOUT)/10_repair,$(CHAINED))
@@ -286,7 +286,7 @@ groute: $(LAYOUT)/11_groute.odb
 
 $(STAMPS)/groute.hash: $(LAYOUT)/10_repair.odb FORCE
 	$(call stamp,$(LAYOUT)/10_repair.odb $(SDC_FILES) flow/groute.tcl flow/scenes.tcl flow/padding.tcl,\
-	$(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(DIODE_CELL) $(ANTENNA_MARGIN) $(RC_SCALE_SLOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_REPAIR_ARGS) $(TEST_PORTS) $(DONT_USE_LAYOUT))
+	$(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(DIODE_CELL) $(ANTENNA_MARGIN) $(RC_SCALE_SLOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_REPAIR_ARGS) $(TEST_PORTS) $(DONT_USE_LAYOUT) $(TIMING_SETTINGS))
 
 $(LAYOUT)/11_groute.odb: $(STAMPS)/groute.hash
 	@mkdir -p $(REPORTS)
@@ -306,8 +306,8 @@ eco: $(LAYOUT)/13_eco.odb
 
 $(STAMPS)/eco.hash: $(LAYOUT)/12_route.odb FORCE
 	$(call stamp,$(LAYOUT)/12_route.odb $(SDC_FILES) flow/eco.tcl flow/scenes.tcl flow/padding.tcl,\
-	$(RCX_RULES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(HOLD_REPAIR_ARGS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(RC_SCALE_SLOW) $(DIODE_CELL) $(ANTENNA_MARGIN) $(DRT_ITERATIONS) $(DRT_TIME_LIMIT) \
-	$(DRT_SEED) $(DRT_RETRIES) $(TEST_PORTS) $(DONT_USE_LAYOUT))
+	$(RCX_RULES) $(RCX_RULES_FAST) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(HOLD_REPAIR_ARGS) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(RC_SCALE_SLOW) $(DIODE_CELL) $(ANTENNA_MARGIN) $(DRT_ITERATIONS) $(DRT_TIME_LIMIT) \
+	$(DRT_SEED) $(DRT_RETRIES) $(TEST_PORTS) $(DONT_USE_LAYOUT) $(TIMING_SETTINGS))
 
 $(LAYOUT)/13_eco.odb: $(STAMPS)/eco.hash
 	$(call route_stage,flow/eco.tcl,$(LAYOUT)/13_eco,$(LAYOUT)/12_route)
@@ -369,14 +369,14 @@ kit-eco: $(KIT_ECO)/final.def
 $(STAMPS)/kit_eco.hash: $(FINAL).def $(KIT_UPDATE)/banned.txt FORCE
 	$(call stamp,$(FINAL).odb $(KIT_UPDATE)/banned.txt $(SDC_FILES) eco/kit_update.tcl flow/scenes.tcl flow/padding.tcl,\
 	$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(HOLD_REPAIR_ARGS) $(KIT_ECO_SLEW_MARGIN) $(KIT_ECO_CLOCK_SLEW) $(KIT_ECO_CLOCK_BUFFER) $(RC_SCALE_SLOW) $(DIODE_CELL) $(ANTENNA_MARGIN) $(DRT_ITERATIONS) $(DRT_TIME_LIMIT) \
-	$(DRT_SEED) $(DRT_RETRIES) $(TEST_PORTS) $(DONT_USE_LAYOUT) $(FILL_CELLS))
+	$(DRT_SEED) $(DRT_RETRIES) $(TEST_PORTS) $(DONT_USE_LAYOUT) $(FILL_CELLS) $(TIMING_SETTINGS))
 
 $(KIT_ECO)/final.def: $(STAMPS)/kit_eco.hash
 	@mkdir -p $(KIT_ECO) $(LOGS)
 	@echo "layout: kit-update ECO from final"
 	@rm -f $(KIT_ECO)/final.odb $(KIT_ECO)/final.def $(KIT_ECO)/final.v
 	THREADS=$(ROUTE_THREADS) STAGE_IN=$(FINAL) ECO_OUT=$(KIT_ECO)/final KIT_UPDATE_BANNED=$(KIT_UPDATE)/banned.txt \
-	  KIT_UPDATE_RCX=$(KIT_UPDATE)/rules.openrcx.sky130A.max.calibre \
+	  KIT_UPDATE_RCX=$(KIT_UPDATE)/rules.openrcx.sky130A.max.calibre KIT_UPDATE_RCX_FAST=$(KIT_UPDATE)/rules.openrcx.sky130A.min.calibre \
 	  LIB_SLOW=$(KIT_UPDATE)/sky130_fd_sc_hd__ss_100C_1v60.lib LIB_FAST=$(KIT_UPDATE)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	  $(LAYOUT_RUN_WIDE) eco/kit_update.tcl 2>&1 | tee $(LOGS)/kit_eco.log | grep -E "^(kit_eco|route): " || true
 	@grep -E "$(LAYOUT_ERRORS)" $(LOGS)/kit_eco.log && exit 1 || true
@@ -450,6 +450,30 @@ $(HANDOFF)/kit_eco/$(DESIGN).gds: $(KIT_ECO)/final.gds $(KIT_ECO)/cell_changes.t
 
 # pictures of the placed and the routed design for the run record
 pictures: runs/kasos_tpg_placed.png runs/kasos_tpg_routed.png
+
+# Timing of the frozen layout and of its kit-update ECO in the stage sessions'
+# own setup, on sign-off's parasitics of each corner, against sign-off's
+# figures: setup at ss and hold at ff on the worst input and register paths
+# must agree within 10 ps. Run after a sign-off.
+AGREEMENT_FROZEN ?= build/signoff/$(DESIGN)
+AGREEMENT_KIT_ECO ?= build/signoff/$(DESIGN)-kit_eco
+timing-agreement:
+	@mkdir -p $(REPORTS) $(LOGS)
+	@status=0; \
+	for run in frozen:$(FINAL):$(AGREEMENT_FROZEN):$(KIT_LIB_DIR) kit_eco:$(KIT_ECO)/final:$(AGREEMENT_KIT_ECO):$(KIT_UPDATE); do \
+	  IFS=: read name layout signoff libs <<< "$$run"; \
+	  paths=$(REPORTS)/agreement_$$name.tsv; log=$(LOGS)/agreement_$$name.log; \
+	  echo "timing-agreement: $$name layout against $$signoff"; \
+	  if STAGE_IN=$$layout AGREEMENT_SIGNOFF=$$signoff AGREEMENT_PATHS=$$paths \
+	    LIB_SLOW=$$libs/sky130_fd_sc_hd__ss_100C_1v60.lib LIB_FAST=$$libs/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	    $(LAYOUT_RUN) flow/agreement.tcl > $$log 2>&1 && ! grep -E "$(LAYOUT_ERRORS)" $$log; then \
+	    grep "^agreement:" $$log; \
+	    python3 flow/timing_agreement.py --flow $$paths --signoff $$signoff | tee $(REPORTS)/timing_agreement_$$name.txt || status=1; \
+	  else \
+	    echo "timing-agreement: FAIL, the $$name session stopped, see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # congestion map of the global route, with the router's overflowing edges marked
 congestion-map: runs/kasos_tpg_congestion.png

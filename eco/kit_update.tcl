@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 
 # time the frozen wires on the update's extraction rules
 remove_fillers
-extract_parasitics -ext_model_file $::env(KIT_UPDATE_RCX) -for_timing
+read_port_budgets {extract_corners $::env(KIT_UPDATE_RCX) $::env(KIT_UPDATE_RCX_FAST)}
 slack_line kit_eco "frozen layout, updated kit"
 
 # each cell's master, place and orientation
@@ -162,7 +162,7 @@ place_and_route_changes $frozen_cells
 # Repair slew once more on the routed wires, since the router's detours load
 # some nets more than the global routes did: after one round, 3 pins in the
 # crowded east mouth of the channel were over the limit (run 49).
-extract_parasitics -ext_model_file $::env(KIT_UPDATE_RCX) -for_timing
+extract_corners $::env(KIT_UPDATE_RCX) $::env(KIT_UPDATE_RCX_FAST)
 set over [slew_violations]
 puts "kit_eco: $over pins over the slew limit on the rerouted wires"
 if {$over} {
@@ -170,7 +170,7 @@ if {$over} {
   global_route -start_incremental
   repair_design_all -slew_margin $::env(KIT_ECO_SLEW_MARGIN)
   place_and_route_changes $before
-  extract_parasitics -ext_model_file $::env(KIT_UPDATE_RCX) -for_timing
+  extract_corners $::env(KIT_UPDATE_RCX) $::env(KIT_UPDATE_RCX_FAST)
   puts "kit_eco: [slew_violations] pins over the slew limit after the second round"
 }
 
@@ -199,7 +199,7 @@ if {$left} {
   error "kit_eco: $left banned cells left in the layout"
 }
 
-extract_parasitics -ext_model_file $::env(KIT_UPDATE_RCX) -for_timing
+extract_corners $::env(KIT_UPDATE_RCX) $::env(KIT_UPDATE_RCX_FAST)
 slack_line kit_eco "after the ECO"
 report_design_area
 

@@ -245,12 +245,14 @@ export DRT_RETRIES = 3
 export DRT_TIME_LIMIT = 5400
 export DRT_SEED = 1
 
-# routed ECO: timing on wires extracted with the kit's largest rules, as sign-off's slow corner.
+# routed ECO: timing on wires extracted with the kit's largest rules at the slow corner and its
+# smallest at the fast one, as sign-off's corners.
 # Its hold at ff came out between 0.019 ns over and 0.029 ns under sign-off's (runs 70 to 74),
 # so it keeps 0.06 ns in hand, padded only where a path misses that. Its slew margin was 5%
 # after 13 scan enable pins came out 2 ps over without one (run 29), and is 10% since two
 # pins came out 6% over the bar after a margin of 5% (run 74).
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.06
 export ECO_SLEW_MARGIN = 10

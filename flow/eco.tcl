@@ -9,7 +9,7 @@ set reports $::env(REPORT_DIR)
 set block [ord::get_db_block]
 
 # time the routed wires
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+read_port_budgets {extract_corners $::env(RCX_RULES) $::env(RCX_RULES_FAST)}
 slack_line eco "routed"
 
 # Repair slew, load, setup and hold on the routed wires, then reroute what changed
@@ -40,7 +40,7 @@ repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 set violations [route_detail $reports/eco_drc.rpt]
 puts "eco: $violations router violations left"
 puts "eco: [check_antennas -report_file $reports/antenna_eco.rpt] antenna violations left"
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_corners $::env(RCX_RULES) $::env(RCX_RULES_FAST)
 slack_line eco "rerouted"
 
 # Repair slew and load once more on the rerouted wires, and route again only
@@ -59,7 +59,7 @@ if {[llength [$block getInsts]] != $cells_before || [rsz::design_area] != $area_
   set violations [route_detail $reports/eco_drc.rpt]
   puts "eco: second round, $violations router violations left"
   puts "eco: second round, [check_antennas -report_file $reports/antenna_eco.rpt] antenna violations left"
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  extract_corners $::env(RCX_RULES) $::env(RCX_RULES_FAST)
   slack_line eco "rerouted again"
 } else {
   global_route -end_incremental

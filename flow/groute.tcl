@@ -14,7 +14,7 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
 
 # route on the tracks alone, and stop here if any gcell overflows
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_file $reports/congestion_groute.rpt -keep_to_tracks -verbose
-estimate_parasitics -global_routing
+read_port_budgets {estimate_parasitics -global_routing}
 slack_line groute "global route"
 
 # repair antennas on the global routes, the macro pins included

@@ -4,6 +4,10 @@ set_thread_count $::env(THREADS)
 read_liberty $::env(HANDOFF_LIB)
 read_liberty $::env(SRAM_LIB)
 read_db $::env(HANDOFF_ODB)
+
+# time the gates as sign-off does
+eval $::env(TIMING_SETTINGS)
+
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
 set design $::env(DESIGN)

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/scenes.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
 set_dont_use $::env(DONT_USE_LAYOUT)
 source $::env(FLOW_DIR)/padding.tcl
-estimate_parasitics -placement
+read_port_budgets {estimate_parasitics -placement}
 
 slack_line repair "tree"
 

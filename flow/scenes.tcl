@@ -6,6 +6,9 @@ read_liberty $::env(LIB_FAST)
 read_liberty $::env(SRAM_LIB)
 read_db $::env(STAGE_IN).odb
 
+# time the gates as sign-off does
+eval $::env(TIMING_SETTINGS)
+
 # setup at the slow corner, hold at both, in each mode
 set slow_libs [list [file rootname [file tail $::env(LIB_SLOW)]] $::env(SRAM_LIB_NAME)]
 set fast_libs [list [file rootname [file tail $::env(LIB_FAST)]] $::env(SRAM_LIB_NAME)]
@@ -14,16 +17,6 @@ foreach mode {func shift} {
   define_scene ${mode}_slow -mode $mode -liberty $slow_libs
   define_scene ${mode}_fast -mode $mode -liberty $fast_libs
 }
-
-# port budgets count from the built tree
-set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC_FUNC)
-read_sdc -mode shift $::env(SDC_SHIFT)
-foreach mode {func shift} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
 
 # Scale the kit's wire capacitance at the slow corner by what the kit update
 # adds, so that repairs keep the setup slack that the update will take.
@@ -43,8 +36,52 @@ foreach scene {func_slow shift_slow} {
   set_wire_rc -corner $scene -clock -layer met3
 }
 
+# Read the clocks, exceptions and loads of both modes with the port budgets
+# still on the clock edges. No parasitics are in yet, and a reference
+# register picked on the bare tree stood 37 ps off the mean at ff on
+# release 2.0's final layout.
+set ::clock_tree_built 0
+proc read_modes {} {
+  read_sdc -mode func $::env(SDC_FUNC)
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+read_modes
+
+# Set up the stage's parasitics, read both modes again so that each port
+# budget counts from the register nearest the mean clock arrival on those
+# wires, and set them up once more, since the timer keeps the loads it had
+# when the constraints asked for arrivals. Call this before any timing.
+proc read_port_budgets {parasitics} {
+  uplevel #0 $parasitics
+  set ::clock_tree_built 1
+  read_modes
+  uplevel #0 $parasitics
+}
+
+# Extract the routed wires with the slow rules for the slow scenes and the
+# fast rules for the fast ones, as sign-off does. The extraction serves every
+# scene at once, so the fast one reaches its scenes through a SPEF file.
+proc extract_corners {slow_rules fast_rules} {
+  close [file tempfile spef .spef]
+  extract_parasitics -ext_model_file $fast_rules -for_timing
+  write_spef $spef
+  extract_parasitics -ext_model_file $slow_rules -for_timing
+  foreach scene {func_fast shift_fast} {
+    read_spef -corner $scene $spef
+  }
+  file delete $spef
+}
+
 # report the slack of each scene
 proc slack_line {tag stage} {
+  if {!$::clock_tree_built} {
+    error "$tag: port budgets still on the clock edges, call read_port_budgets first"
+  }
   set line {}
   foreach scene {func_slow func_fast shift_slow shift_fast} {
     set found [sta::find_scene $scene]
