@@ -207,6 +207,9 @@ export CTS_TRUNK_LAYERS = met3-met4
 # under hubs of up to the hub fanout. A fanout of 3 and 4 left the latest
 # taps behind three or four hubs; 4 and 5 take a level off them (run 88).
 export CTS_TAPS = 24
+# taps that hold registers at these data ports join the trunk without a hub
+export CTS_PORT_INPUTS = hit_* reg_* rst_n
+export CTS_PORT_OUTPUTS = stub_* reg_*
 export CTS_TRUNK_SEGMENT = 900
 export CTS_TRUNK_FANOUT = 4
 export CTS_HUB_FANOUT = 5

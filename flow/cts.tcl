@@ -72,8 +72,39 @@ puts "cts: $gates clock gates moved to the middle of their registers"
 # drives), output (the net of its leaves).
 set taps {}
 set leaf_nets {}
+# registers that take a data input or drive a data output of the block
+proc port_registers {} {
+  set found [dict create]
+  foreach pin [get_fanout -from [get_ports $::env(CTS_PORT_INPUTS)] -endpoints_only -flat] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+      dict set found [[$iterm getInst] getName] 1
+    }
+  }
+  foreach pin [get_fanin -to [get_ports $::env(CTS_PORT_OUTPUTS)] -startpoints_only -flat] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+      dict set found [[$iterm getInst] getName] 1
+    }
+  }
+  return $found
+}
+
 proc find_taps {clock cluster_count} {
   global block taps leaf_nets trunk_buffer
+
+  # Taps and clock gates over registers at the data ports join the trunk
+  # ahead of the other taps and without a hub. Grouped under hubs, the stub registers of
+  # the second placement sat behind two of them, 0.50 ns after the mean at
+  # ss on the kit-update ECO (run 95), over sign-off's bar for port
+  # registers. Split into taps of their own, they stood up to 0.28 ns before
+  # their neighbours, and the hold buffers tripled (run 96).
+  set at_ports [dict create]
+  if {$clock eq "clk"} {
+    set at_ports [port_registers]
+    puts "cts: $clock, [dict size $at_ports] registers at the data ports"
+  }
+
   set spares {}
   set port_net [[$block findBTerm $clock] getNet]
   set registers {}
@@ -84,8 +115,15 @@ proc find_taps {clock cluster_count} {
     set master [$inst getMaster]
     if {[string match *dlclkp* [$master getName]]} {
       set out [[$inst findITerm GCLK] getNet]
+      set kind gate
+      foreach load [$out getITerms] {
+        if {[dict exists $at_ports [[$load getInst] getName]]} {
+          set kind port
+          break
+        }
+      }
       lappend taps [dict create name [$inst getName] clock $clock point [iterm_point $iterm] \
-        input $iterm output $out cell [$inst getName] kind gate]
+        input $iterm output $out cell [$inst getName] kind $kind]
       lappend leaf_nets [$out getName]
     } elseif {[$master isBlock]} {
       dict lappend macro_pins [$inst getName] $iterm
@@ -115,15 +153,23 @@ proc find_taps {clock cluster_count} {
   }
   set index 0
   foreach members $groups {
+    set kind registers
+    foreach member $members {
+      if {[dict exists $at_ports [[[lindex $member 1] getInst] getName]]} {
+        set kind port
+        break
+      }
+    }
     set point [centroid [lmap member $members {lindex $member 0}]]
     set cell [add_cell $trunk_buffer clock_tap_${clock}_$index $point]
     set net [drive $cell clock_tap_${clock}_$index [lmap member $members {lindex $member 1}]]
     [$cell findITerm A] connect $port_net
     lappend taps [dict create name [$cell getName] clock $clock point $point \
-      input [$cell findITerm A] output $net cell [$cell getName] kind registers]
+      input [$cell findITerm A] output $net cell [$cell getName] kind $kind]
     lappend leaf_nets [$net getName]
-    puts [format "cts: %s tap %d at (%.1f, %.1f) um, %d registers" $clock $index \
-      [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]] [llength $members]]
+    puts [format "cts: %s tap %d at (%.1f, %.1f) um, %d registers%s" $clock $index \
+      [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]] [llength $members] \
+      [expr {$kind eq "port" ? ", some at the data ports" : ""}]]
     incr index
   }
 }
@@ -401,8 +447,11 @@ proc branch_delay {length} {
 # on a branch of its own while they fit, else the items split into free parts
 # by halving the largest, and each part of more than one under a hub at its
 # middle, which drives up to the hub fanout the same way. Returns the loads.
-proc feed {point items free name} {
+proc feed {point items free name {direct 0}} {
   global trunk_buffer trunk_cells trunk_nets hub_fanout
+  set singles [lrange $items 0 [expr {$direct - 1}]]
+  set items [lrange $items $direct end]
+  set free [expr {max(1, $free - $direct)}]
   if {[llength $items] <= $free} {
     set parts [lmap item $items {list $item}]
   } else {
@@ -412,6 +461,7 @@ proc feed {point items free name} {
       set parts [concat [halves [lindex $parts 0]] [lrange $parts 1 end]]
     }
   }
+  set parts [concat [lmap item $singles {list $item}] $parts]
   set loads {}
   set serial 0
   foreach part $parts {
@@ -461,7 +511,15 @@ proc build_trunk {clock} {
   # Group the taps by k-means, up to the hub fanout under a hub at each
   # group's middle.
   set items {}
-  set others [lmap tap $mine {list [dict get $tap point] [dict get $tap input]}]
+  set others {}
+  foreach tap $mine {
+    if {[dict get $tap kind] eq "port"} {
+      lappend items [list [dict get $tap point] [dict get $tap input]]
+    } else {
+      lappend others [list [dict get $tap point] [dict get $tap input]]
+    }
+  }
+  set direct_inputs [lmap item $items {lindex $item 1}]
   set hubs 0
   if {[llength $others]} {
     foreach group [clusters $others [expr {([llength $others] + $hub_fanout - 1) / $hub_fanout}]] {
@@ -525,7 +583,13 @@ proc build_trunk {clock} {
     set cell [add_cell $trunk_buffer $name $point]
     incr trunk_cells
     set loads [lmap child [lindex $next $index] {[lindex $cells $child] findITerm A}]
-    lappend loads {*}[feed $point [lindex $assigned $index] [expr {max(1, [lindex $free $index])}] ${name}_branch]
+    set direct 0
+    foreach item [lindex $assigned $index] {
+      if {[lindex $item 1] in $direct_inputs} {
+        incr direct
+      }
+    }
+    lappend loads {*}[feed $point [lindex $assigned $index] [expr {max(1, [lindex $free $index])}] ${name}_branch $direct]
     lappend trunk_nets [drive $cell $name $loads]
     lset cells $index $cell
   }
