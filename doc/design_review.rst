@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets, and reported faults that they could show.
 A second review of the plan added DR-16 to DR-19, and the review of the
-release 2.0 change, side resolution in the fit, added DR-21 to DR-25. Each row gives the failing
+release 2.0 change, side resolution in the fit, added DR-21 to DR-25. The
+review of the release 2.1 change, the outline of release 2.0's RTL, added
+DR-26 to DR-31. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run that
 covers it. Runs named ``+test=...`` are runs of the top-level testbench.
 
@@ -230,3 +232,57 @@ covers it. Runs named ``+test=...`` are runs of the top-level testbench.
      - None needed: the right vote of a row is suppressed when it falls in
        the left vote's bin, so a bin counts each hit once and never passes 8.
      - ``+test=votes``
+   * - DR-26
+     - The die-area goal of release 2.1 held dies of 632 and 633 rows, so an
+       outline one row off either passed, against the limits' own rule of
+       one row's area.
+     - serious
+     - The core has 632 rows (2,752.64 x 1,719.04 um, 44.04%), and the goal
+       is 4,824,000 to 4,831,000 um2, which dies of 631 and 633 rows fail.
+     - sign-off's goal on ``die_area_um2`` in both configurations; the
+       floorplan check of the starting utilization, 44.0% within 0.1 point,
+       seen failing on release 2.0's core (45.91%)
+   * - DR-27
+     - The 57.04 um of new width lands east of where the central channel
+       meets the east field and adds no track across the channel's east
+       mouth, where release 2.0's global route overflowed.
+     - serious
+     - The 13 new rows are split between the central channel and the south
+       strip by the place and direction of release 2.0's 20 overflowing
+       edges, and the split is judged at global route. All 13 went to the
+       channel: with 13, 8 and 5 of them there the first global route
+       overflowed by 2, 28 and 47 tracks.
+     - run 93 of the layout record, with the congestion maps of release 2.0
+       and 2.1; the aim of no overflow on both layouts (runs 94 to 99, not
+       met, listed as open)
+   * - DR-28
+     - The plan's first floorplan puts the drift unit and tables west of the
+       macros, against the specification and every layout since release 1.0.
+     - minor
+     - The specification's placement stands: the tables, register port and
+       vote sequencer are held to the south field, derived from the macros.
+     - the placed picture and the floorplan check's fields item
+   * - DR-29
+     - With the rows below the channel, the paths from the south field and
+       the clock trunk from ``clk`` grow as well, by up to 92.4 um, and the
+       hit pins move north.
+     - minor
+     - The bound is 92.4 um. The placed report lists the paths that grow
+       against release 2.0's, and the integration notes give every pin's
+       move.
+     - the placed report of run 99 against release 2.0's placement; the pin
+       table of the integration notes
+   * - DR-30
+     - The plan gave the overflow before the macro field moved west as 31
+       tracks, where the same RTL in place gave 91.
+     - minor
+     - The figures are corrected (91 in run 80 against 2,483 in run 82).
+     - none needed
+   * - DR-31
+     - A table of pin positions made from the two abstracts cannot be rebuilt
+       from a clean checkout, which builds only its own abstract.
+     - minor
+     - The pin script writes the table from both outlines, release 2.0's kept
+       as settings.
+     - the own check ``pin-table-doc``, which rebuilds the table in every
+       ``make signoff`` and compares it with the committed one

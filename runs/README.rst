@@ -978,6 +978,105 @@ and macros.
      - as run 92
      - 0
      - 51%
+   * - 93
+     - 15_outline
+     - global route, the split of the 13 rows and the padding, both seeds (not kept but the last)
+     - not read
+     - not read
+     - not read
+     - not read, 2 to 229
+     - not run
+     - not read
+   * - 94
+     - 15_outline
+     - quick sign-off, ea19c10
+     - +0.843
+     - 0
+     - +0.068
+     - not read, 11
+     - 0
+     - not read
+   * - 94 ECO
+     - 15_outline
+     - quick sign-off
+     - +0.779
+     - 0
+     - +0.067
+     - as run 94
+     - 0
+     - not read
+   * - 95
+     - 15_outline
+     - quick sign-off, ea19c10 with placement seed 2
+     - +0.777
+     - 0
+     - +0.040
+     - not read, 11
+     - 0
+     - not read
+   * - 95 ECO
+     - 15_outline
+     - quick sign-off, clocks failed (port registers 0.503 ns)
+     - +0.569
+     - 0
+     - +0.038
+     - as run 95
+     - 0
+     - not read
+   * - 96
+     - 15_outline
+     - route, port registers on taps of their own, both seeds (not kept)
+     - not read
+     - not read
+     - not read
+     - not read, 3 and 7
+     - 0
+     - not read
+   * - 97
+     - 15_outline
+     - quick sign-off, 98d5566 with placement seed 2
+     - +0.734
+     - 0
+     - +0.050
+     - not read, 5
+     - 0
+     - not read
+   * - 97 ECO
+     - 15_outline
+     - quick sign-off
+     - +0.682
+     - 0
+     - +0.054
+     - as run 97
+     - 0
+     - not read
+   * - 98
+     - 15_outline
+     - route, chain ends near the mean arrival, both seeds (not kept)
+     - not read
+     - not read
+     - not read
+     - not read, 11 and 3
+     - 0
+     - not read
+   * - 99
+     - 15_outline
+     - sign-off, release 2.1
+     - +0.691
+     - 0
+     - +0.041
+     - not read, 8
+     - 0
+     - 48%
+   * - 99 ECO
+     - 15_outline
+     - sign-off, release 2.1
+     - +0.602
+     - 0
+     - +0.039
+     - as run 99
+     - 0
+     - 48%
 
 Runs 1 to 11 are the field studies of ``01_fields.rst`` and
 ``02_tracks.rst``; run 8 also stands for a variant with the fit engines in
@@ -1023,14 +1122,22 @@ balancing from run 85's placement on 4 threads (the rows give the routed
 ones, frozen layouts), run 89 ``make kit-eco`` of commit db133d6, run 90 the
 same with placement seed 2, run 91 a coarser delay cell on both seeds (not
 kept, not signed off), and run 92 ``make signoff`` from a clean checkout of
-commit b13c19f, release 2.0, whose figures ``signoff.csv`` now holds.
+commit b13c19f, release 2.0. Runs 93 to 99 (``15_outline.rst``) lay release
+2.0's RTL out on the outline derived at 44%: run 93 the split of the new rows
+and the padding, judged at global route, runs 94 and 95 commit ea19c10 on
+both placement seeds, runs 96 to 98 the clock trunk's treatment of the port
+registers on both seeds (run 97 is the kept one, on seed 2), and run 99
+``make signoff`` from a clean checkout of commit 98d5566, release 2.1, whose
+figures ``signoff.csv`` now holds. ``release2_paths.rst`` gives the worst
+paths of release 2.0's release runs.
 
 Pictures
 --------
 
 ``kasos_tpg_placed.png`` is the placement of the final flow, and
 ``kasos_tpg_routed.png`` its routed layout, both without the supply grid,
-taps and fillers, at 4 um a pixel, from run 92 (the placement is the same
-as run 85's: the flow changed only after it). ``make pictures`` draws them
+taps and fillers, at 4 um a pixel, from run 99. ``make pictures`` draws them
 again. ``kasos_tpg_congestion.png`` and ``kasos_tpg_congestion_south.png``
-are the congestion maps of run 92's global route (``make congestion-map``).
+are the congestion maps of run 99's global route (``make congestion-map``),
+and ``kasos_tpg_congestion_2_0.png`` and ``kasos_tpg_congestion_south_2_0.png``
+those of run 92, release 2.0.
