@@ -393,6 +393,15 @@ IR drop rises by 0.05 point over the longer straps. The hand-off's sessions
 read setup at ss 1 ps over sign-off's (0.692 against 0.691 ns frozen, 0.603
 against 0.602 ns on the ECO) and hold at ff equal.
 
+``signoff run --release`` on run 99's build, with the checkout at commit
+64a070a (98d5566 with the recorded figures), passed on both configurations::
+
+    SIGNOFF PASS kasos_tpg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kasos_tpg-kit_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``make handoff`` (88 s) and ``make timing-agreement`` ran in the same build
+folder beside the frozen release run.
+
 Not run or not met: the global route's aim of no overflow (8 and 5 tracks),
 the second layout's functional port registers against the aim of 0.40 ns,
 and sign-off's full run of the second layout, which was judged on slack,

@@ -14,6 +14,7 @@ one flat block of about 40,000 synthesized cells and eight macros.
 
 | Release | Commit | Decided by | Frozen layout | Kit-update ECO | Mean clk insertion at ss | Hold buffers | Clock delay buffers | Placed cells |
 |---|---|---|---|---|---|---|---|---|
+| 2.1 | 98d5566 | run 99 | SIGNOFF PASS, +0.691 ns setup, +0.041 ns hold | SIGNOFF PASS, +0.602 ns setup, +0.039 ns hold | 4.074 ns | 30 | 98 | 49,068 |
 | 2.0 | b13c19f | run 92 | SIGNOFF PASS, +0.965 ns setup, +0.048 ns hold | SIGNOFF PASS, +0.880 ns setup, +0.061 ns hold | 4.104 ns | 23 | 114 | 48,962 |
 | 1.1 | fe27db1 | run 78 | SIGNOFF PASS, +1.427 ns setup, +0.046 ns hold | SIGNOFF PASS, +1.183 ns setup, +0.051 ns hold | 4.370 ns | 28 | 114 | 42,363 |
 | 1.0 | 1ff06a5 | run 69 | SIGNOFF PASS, +1.227 ns setup, +0.074 ns hold | SIGNOFF PASS, +1.092 ns setup, +0.094 ns hold | 5.47 ns | 1,739 | 585 | 44,217 |
@@ -21,10 +22,39 @@ one flat block of about 40,000 synthesized cells and eight macros.
 Each release is the commit that a clean checkout ran `make signoff` on,
 with both configurations (`signoff/kasos_tpg.toml` for the frozen layout,
 `signoff/kasos_tpg_kit_eco.toml` for its kit-update ECO) and the project's
-own checks. Releases 1.0 and 1.1 share their function and RTL; release 2.0
+own checks. Each release was signed off against the limits of its own
+commit. Release 2.1's limits move the die-area goal to its outline
+(4,824,000 to 4,831,000 um2), so a rerun of release 2.0 under them fails
+that goal. Releases 1.0 and 1.1 share their function and RTL; release 2.0
 changes the function. The figures of the latest such run are in
 [runs/signoff.csv](runs/signoff.csv), recorded with `--record`. Each earlier
 release still builds from its commit.
+
+## Release 2.1
+
+Release 2.1 is commit 98d5566. It lays release 2.0's RTL out on the outline
+that RTL gives at 44% starting utilization, where release 2.0 kept the core
+of release 1.x (45.9%). No function, port, clock or constraint changes. The
+core is 2,752.64 x 1,719.04 um (44.04%) and the die 2,772.88 x 1,740.80 um.
+All 13 new rows went to the central channel and the new width to the east
+field. The pins keep their edges, layers and order. The hit and stub pins
+move north by 17.68 um, the stub pins east by 57.04 um with their edge, and
+every south pin east by 28.52 um, and
+[doc/pin_table.rst](doc/pin_table.rst), which `make pin-table` rebuilds from
+both outlines, gives each pin's position in release 2.0 and 2.1. Release 2.0
+built from its commit still gives its own outline.
+
+The flow of release 2.0 changes in four places. The midway bus registers get
+a free site on either side, the taps and clock gates over the registers at
+the data ports join the clock trunk first and without a hub, and a scan
+chain takes a flip-flop that may end it from its neighbour where a band of
+gated leaves left it without two. The flow's timing sessions read their port
+budgets on their own parasitics, extract each corner with its own rules and
+time each gate input on its own, and `make timing-agreement` compares them
+with sign-off within 10 ps. [runs/15_outline.rst](runs/15_outline.rst)
+records the split of the rows, both placement seeds and the release run
+(runs 93 to 99), and [runs/release2_paths.rst](runs/release2_paths.rst) the
+worst paths of release 2.0's release runs.
 
 ## Release 2.0
 
@@ -96,61 +126,62 @@ gave SIGNOFF PASS for both layouts and its own checks passed, and
 
 ## Targets and results
 
-The figures come from run 92 (commit b13c19f) unless a row names another
-run. Figures that touch the SRAM macros rest on their typical-only view and
-are estimates.
+The figures come from run 99 (commit 98d5566, release 2.1) unless a row
+names another run. Figures that touch the SRAM macros rest on their
+typical-only view and are estimates.
 
 | Target | Required | Frozen layout | Kit-update ECO |
 |---|---|---|---|
-| Main clock at ss, 1.60 V, 100 C | 80.16 MHz (12.475 ns) | setup slack +0.965 ns, every mode | +0.880 ns on the updated wires |
-| Hold at ff, -40 C, 1.95 V | slack 0 or more | +0.048 ns | +0.061 ns |
+| Main clock at ss, 1.60 V, 100 C | 80.16 MHz (12.475 ns) | setup slack +0.691 ns, every mode | +0.602 ns on the updated wires |
+| Hold at ff, -40 C, 1.95 V | slack 0 or more | +0.041 ns | +0.039 ns |
 | Register port clock, scan shift | 20 MHz, asynchronous | met in both modes | met in both modes |
-| Standard cells | about 36,000 | 39,982 synthesized (2 fit engines), 48,962 placed with scan, clock trunk, repair, port buffers and spares | 49,000 placed |
+| Standard cells | about 36,000 | 39,982 synthesized (2 fit engines), 49,068 placed with scan, clock trunk, repair, port buffers and spares | 49,080 placed |
 | SRAM macros | eight 256x32 | 8, 1,525,700 um2 | unchanged |
 | Sustained hits | 8 per frame | 8.00 (`+test=workload`, 300 frames) | same netlist function |
 | Stub latency | at most 352 cycles | 351 (slot 1); 350 + slot | same |
 | Latency jitter | 0 | 0 | same |
-| Outline | 1.6:1, 44% starting utilization, fixed at RTL freeze | 2695.60 x 1683.68 um core (1.60:1), the core of release 1.x; 45.9% at the start with release 2.0's RTL, 50.4% placed | unchanged |
-| Static IR drop, 10 mW per macro | 3% per rail | 1.27% (22.8 mV), estimate | 1.27% (22.9 mV), estimate |
-| Power on the workload | none | 151 mW, an estimate: 104.7 mW in the macros (80 mW the added 10 mW a macro, the rest their clock pins in their typical view), 46.6 mW the standard cells, the clock's share 22.3 mW | 152 mW, an estimate |
-| Clock at the registers | 150 ps slew at tt | 86.0 ps; 4.104 ns mean insertion at ss, 1.06 ns skew, functional port registers within 0.294 ns | 90.2 ps; 4.247 ns mean insertion at ss, 1.10 ns skew, functional port registers within 0.330 ns |
-| Kit update | no banned cell, at most 10% of placed cells added, removed, resized or moved | 1,033 (2.11%) banned cells | none left; 35 added, 0 removed, 1,052 resized and 836 moved as sign-off counts them: 3.92% (each moved cell is also resized and counts twice; the record of cell changes counts 38 added and 2.22%) |
-| Coverage | 90% lines and branches | 99.5% and 98.6% | |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | |
+| Outline | 1.6:1, 44% starting utilization, fixed at RTL freeze | 2752.64 x 1719.04 um core (1.60:1), die 2772.88 x 1740.80 um (4,827,030 um2), 44.04% at the start, 48.3% placed | unchanged |
+| Static IR drop, 10 mW per macro | 3% per rail | 1.32% (23.8 mV), estimate | 1.33% (23.9 mV), estimate |
+| Power on the workload | none | 152 mW, an estimate: 104.7 mW in the macros (80 mW the added 10 mW a macro, the rest their clock pins in their typical view), 47.0 mW the standard cells, the clock's share 22.7 mW | 152 mW, an estimate, the clock's share 23.2 mW |
+| Clock at the registers | 150 ps slew at tt | 64.7 ps; 4.074 ns mean insertion at ss, 1.00 ns skew, functional port registers within 0.237 ns | 67.4 ps; 4.211 ns mean insertion at ss, 1.03 ns skew, functional port registers within 0.237 ns |
+| Kit update | no banned cell, at most 10% of placed cells added, removed, resized or moved | 1,054 (2.15%) banned cells | none left; 10 added, 0 removed, 1,060 resized and 858 moved as sign-off counts them: 3.93% (each moved cell is also resized and counts twice; the record of cell changes counts 12 added and 2.18%) |
+| Coverage | 90% lines and branches | RTL figure, no layout check: 99.5% and 98.6% | RTL figure, no layout check |
+| Mutants caught by the testbench | sign-off's minimum shares: all mutants 85% (26 of 30), control mutants 70% (14 of 20) | RTL figure, no layout check. Caught on the RTL in run 92 and its release run: all mutants 28 of 30 (93%), control mutants 20 of 20 (100%) | RTL figure, no layout check |
 
 ### Closure aims
 
 The flow aims inside sign-off's bars, so that a rebuild with another
 placement still passes ([flow/README.rst](flow/README.rst), section
-Margins). Run 90 is the flow of release 2.0 with placement seed 2 in place
-of 1, through the kit-update ECO, judged by sign-off's slack, clocks and
-electrical checks on both configurations. The counts of buffers are per
-1,000 placed cells. The functional port registers' figures are sign-off's
-for the func mode at ss; the records of the first release 2.0 gave
-sign-off's largest figure over both modes there, and are corrected in
-[runs/13_release2.rst](runs/13_release2.rst).
+Margins). Runs 90 and 97 are the flows of release 2.0 and 2.1 with
+placement seed 2 in place of 1, through the kit-update ECO, judged by
+sign-off's slack, clocks and electrical checks on both configurations. The
+counts of buffers are per 1,000 placed cells. The functional port
+registers' figures are sign-off's for the func mode at ss.
 
-| Aim | Run 78, release 1.1 | Run 85, 661ec2a | Run 92, release 2.0 | Run 90, seed 2 |
-|---|---|---|---|---|
-| hold at ff, both modes, +0.03 ns or more | +0.046 ns, ECO +0.051 ns | +0.040 ns, ECO +0.047 ns | +0.048 ns, ECO +0.061 ns | +0.050 ns, ECO +0.053 ns |
-| clock-pin slew at tt, 140 ps or less | 128.5 ps | 73.6 ps, ECO 77.1 ps | 86.0 ps, ECO 90.2 ps | 84.6 ps, ECO 89.9 ps |
-| setup at ss on the kit update's wires, positive | +1.183 ns | +0.771 ns | +0.880 ns | +0.918 ns |
-| functional port registers within 0.40 ns of the mean | 0.234 ns, ECO 0.240 ns | 0.244 ns, ECO 0.223 ns | 0.294 ns, ECO 0.330 ns | 0.238 ns, ECO 0.244 ns |
-| mean clock insertion at ss, 4.5 ns or less | 4.370 ns; ECO 4.519 ns, over | 4.535 ns, over; ECO 4.682 ns, over | 4.104 ns; ECO 4.247 ns | 4.227 ns; ECO 4.364 ns |
-| clock delay buffers, no more than release 1.1 | 114, 2.69 | 176, 3.36, over | 114, 2.33 | 150, 2.98, over |
-| hold buffers, no more than release 1.1 | 28, 0.66 | 74, 1.41, over | 23, 0.47 | 28, 0.56 |
+| Aim | Run 78, release 1.1 | Run 92, release 2.0 | Run 90, 2.0 seed 2 | Run 99, release 2.1 | Run 97, 2.1 seed 2 |
+|---|---|---|---|---|---|
+| hold at ff, both modes, +0.03 ns or more | +0.046 ns, ECO +0.051 ns | +0.048 ns, ECO +0.061 ns | +0.050 ns, ECO +0.053 ns | +0.041 ns, ECO +0.039 ns | +0.050 ns, ECO +0.054 ns |
+| clock-pin slew at tt, 140 ps or less | 128.5 ps | 86.0 ps, ECO 90.2 ps | 84.6 ps, ECO 89.9 ps | 64.7 ps, ECO 67.4 ps | 65.7 ps, ECO 68.2 ps |
+| setup at ss on the kit update's wires, positive | +1.183 ns | +0.880 ns | +0.918 ns | +0.602 ns | +0.682 ns |
+| functional port registers within 0.40 ns of the mean | 0.234 ns, ECO 0.240 ns | 0.294 ns, ECO 0.330 ns | 0.238 ns, ECO 0.244 ns | 0.237 ns, ECO 0.237 ns | 0.450 ns, ECO 0.480 ns, over |
+| mean clock insertion at ss, 4.5 ns or less | 4.370 ns; ECO 4.519 ns, over | 4.104 ns; ECO 4.247 ns | 4.227 ns; ECO 4.364 ns | 4.074 ns; ECO 4.211 ns | 3.961 ns; ECO 4.088 ns |
+| clock delay buffers, no more than release 1.1 | 114, 2.69 | 114, 2.33 | 150, 2.98, over | 98, 2.00 | 104, 2.09 |
+| hold buffers, no more than release 1.1 | 28, 0.66 | 23, 0.47 | 28, 0.56 | 30, 0.61 | 16, 0.32 |
+| global routing without overflow (release 2.1) | | 20 tracks | 64 tracks | 8 tracks, over | 5 tracks, over |
 
-Setup, hold, the clock slew, the functional port registers and the mean
-insertion hold on both layouts through the kit-update ECO, and the hold
-buffers and the first layout's delay buffers are within release 1.1's
-counts. The second layout's delay buffers are over, with their figure and
-cause in [signoff/pending](signoff/pending): its latest taps set a common
-time 0.12 ns later than the first layout's. The clock skew, which is no
-aim, rose from 0.85 to 1.06 ns on the first layout: one gate copy of
-`g_bank[3]` is the latest tap, 0.46 ns after the common time on the tree
-stage's estimates, one of the late taps (no more than 5% of the sinks) that
-keep their own arrival. The trials that led to these settings are in
-[runs/14_clock_balance.rst](runs/14_clock_balance.rst).
+On release 2.1 setup, hold, the clock slew, the mean insertion and both
+buffer counts hold on both layouts through the kit-update ECO, and the
+functional port registers on the first. On the second layout the chain end
+at `scan_out[3]`, which sign-off counts as a port register, stands 0.450 ns
+(ECO 0.480 ns) after the mean, inside sign-off's 0.5 ns bar and over the
+aim; the aim of no global-route overflow is missed on both layouts by a
+few single-track edges in the south field. Both are open in
+[signoff/pending](signoff/pending). The clock skew, which is no aim, is
+1.00 ns (ECO 1.03 ns): a tap of 90 registers in the east field, left behind
+the taps over the port registers that now join the trunk first, is the
+latest at 4.73 ns on the tree stage's estimates, one of the late taps that
+keep their own arrival. The trials are in
+[runs/15_outline.rst](runs/15_outline.rst).
 
 ### Cells as placed
 
@@ -160,22 +191,22 @@ release 2.0 was 36,500 to 38,500. Synthesis with the two fit engines that
 the first synthesis set (`FIT_ENGINES` = 2) gives 39,982. Nothing is padded
 and no function is cut to meet the plan's figure.
 
-| Kind | Run 78, release 1.1 | Run 85, 661ec2a | Run 92, release 2.0 |
-|---|---|---|---|
-| synthesized logic | 32,566 | 39,867 | 39,622 |
-| logic rebuilt by repair | 1,756 | 0 | 593 |
-| repair buffers and inverters | 4,506 | 8,384 | 5,189 |
-| scan enable tree | 408 | 445 | 445 |
-| clock tree | 1,893 | 2,313 | 1,836 |
-| clock gate copies | 162 | 193 | 193 |
-| clock delay buffers of the trunk | 114 | 176 | 114 |
-| hold buffers | 28 | 74 | 23 |
-| spares, with their ties | 360 | 360 | 360 |
-| SRAM pin drivers | 128 | 128 | 128 |
-| antenna diodes and repair cells | 87 and 99 | 75 and 81 | 103 and 98 |
-| port buffers, and hold cells at inputs | 173 and 43 | 169 and 43 | 173 and 45 |
-| ties | 40 | 40 | 40 |
-| **placed, as sign-off counts them** | **42,363** | **52,348** | **48,962** |
+| Kind | Run 78, release 1.1 | Run 85, 661ec2a | Run 92, release 2.0 | Run 99, release 2.1 |
+|---|---|---|---|---|
+| synthesized logic | 32,566 | 39,867 | 39,622 | 39,689 |
+| logic rebuilt by repair | 1,756 | 0 | 593 | 455 |
+| repair buffers and inverters | 4,506 | 8,384 | 5,189 | 5,260 |
+| scan enable tree | 408 | 445 | 445 | 459 |
+| clock tree | 1,893 | 2,313 | 1,836 | 1,834 |
+| clock gate copies | 162 | 193 | 193 | 187 |
+| clock delay buffers of the trunk | 114 | 176 | 114 | 98 |
+| hold buffers | 28 | 74 | 23 | 30 |
+| spares, with their ties | 360 | 360 | 360 | 360 |
+| SRAM pin drivers | 128 | 128 | 128 | 128 |
+| antenna diodes and repair cells | 87 and 99 | 75 and 81 | 103 and 98 | 231 and 79 |
+| port buffers, and hold cells at inputs | 173 and 43 | 169 and 43 | 173 and 45 | 173 and 45 |
+| ties | 40 | 40 | 40 | 40 |
+| **placed, as sign-off counts them** | **42,363** | **52,348** | **48,962** | **49,068** |
 
 The fit engines add 6,721 synthesized cells ([runs/13_release2.rst](runs/13_release2.rst),
 section RTL and synthesis). In run 85 the tree stage's setup repair, with
@@ -184,30 +215,50 @@ for 3,771 buffers and inverters for area; on the tree of run 92 it added
 26 buffers. The delay buffers are `clkdlybuf4s18_2` cells in run 92 and
 `clkbuf_8` before. The power fell from 153 mW (run 85) to 151 mW and the
 clock's share from 24.4 mW to 22.3 mW on the same workload; the IR drop is
-1.27% in both.
+1.27% in both. On release 2.1's outline (run 99) the power is 151.7 mW with
+the clock's 22.7 mW (152.4 and 23.2 mW on the ECO), and the worst static IR
+drop 1.32% (23.8 mV; ECO 1.33%) against run 92's 1.27%, over met5 straps
+that are 2% longer. The antenna diodes rose from 103 to 231 on the longer
+routes.
 
 ## Status
 
-Release 2.0 has **SIGNOFF PASS** for both layouts (run 92), as releases 1.1
-(run 78) and 1.0 (run 69) had; what was run on which commit is under
-Release 2.0 above. The ECO holds every unchanged cell in place and was
-signed off with the updated Liberty and the updated extraction rules, which
+Release 2.1 has **SIGNOFF PASS** for both layouts (run 99, `make signoff`
+from a clean checkout of 98d5566, 104 minutes; its ten own checks passed),
+as releases 2.0 (run 92), 1.1 (run 78) and 1.0 (run 69) had; what was run
+on which commit is under each release above. The lock check was not
+applicable in run 99, since its clone had no locked copy beside it; `signoff
+lock` passes in the working repository, and the release runs below check it.
+The ECO holds every unchanged cell in place and was signed off with the
+updated Liberty and the updated extraction rules, which
 `eco/kit_update.py` makes from the installed kit at build time. The own
 checks are the scan shift simulation through the nine chains of the frozen
 and the ECO netlists, with every link of each chain checked against the
 chain file, the comparison of every macro, pin, row and the outline of the
 ECO with the frozen DEF, the count of banned cells in the ECO's netlist, the
 distance of every port buffer from its pin in both layouts, the four-state
-simulation, the clock report and the equivalence of the clock gate copies.
+simulation, the clock report, the equivalence of the clock gate copies and
+the pin table, rebuilt from both outlines and compared with
+[doc/pin_table.rst](doc/pin_table.rst).
+
+`signoff run --release` then passed on both configurations of run 99's
+build, with the checkout at commit 64a070a (98d5566 with run 99's recorded
+figures and the open items): SIGNOFF PASS for the frozen layout (30 checks,
+lock and record among them, 45 minutes) and for the ECO (31 checks, 44
+minutes). `make handoff` rebuilt every view in the same build folder, and
+`make timing-agreement` passed on both layouts. CI (`.ci/run` with an empty
+HOME) passed 7 of 7 on clean clones of 98d5566 (514 s) and 4ae9034 (504 s).
+The figures in this README come from run 99 at commit 98d5566 unless a row
+names another run; the commits after it change records and documents only.
 
 RTL freeze of release 2.0 is declared at commit d9ba8c3, which lifted the
-freeze of release 1.x (commit 99bf702) for the side resolution alone.
-Synthesis of that RTL measured 494,061 um2 of standard cells, and scan adds
-64,076 um2, so with the macros' 1,525,700 um2 the core of release 1.x,
-2695.60 x 1683.68 um (die 2715.84 x 1705.44 um), starts at 45.9%, under the
-design review's bar of 46% for laying it out; `flow/config.mk` fixes the
-core, and the floorplan check holds the start to that bar. Later RTL changes
-need a reason from a report, a review or a failing test.
+freeze of release 1.x (commit 99bf702) for the side resolution alone, and
+release 2.1 keeps it. Synthesis of that RTL measured 494,061 um2 of standard
+cells, and scan adds 64,076 um2, so with the macros' 1,525,700 um2 the
+outline at 44% is a core of 2752.64 x 1719.04 um (44.04%) and a die of
+2772.88 x 1740.80 um; `flow/config.mk` fixes the core, and the floorplan
+check holds the start to 44.0% within 0.1 point. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 Closed: the specification, interface and design review, with the release
 2.0 change and its review; the reference model, its scores of the side
@@ -222,36 +273,47 @@ configuration; the hand-off views with the scan chain description; the flow
 through global placement in CI with the equivalence check, sign-off's early
 checks and the floorplan and scan check; the scan shift simulation through
 the chains of both netlists, the four-state simulation and the equivalence
-of the clock gate copies; setup, hold, the clock slew, the functional port
-registers, the mean clock insertion and the hold-buffer count on two
-layouts through the kit-update ECO, and the delay-buffer count on the
-first.
+of the clock gate copies; release 2.1's outline at 44%, its pin table and
+supply feed points; setup, hold, the clock slew, the mean clock insertion
+and both buffer counts on two layouts through the kit-update ECO, and the
+functional port registers on the first; the flow's timing sessions within
+10 ps of sign-off on the worst input and register paths (`make
+timing-agreement`).
 
 Open, each with its figure in [signoff/pending](signoff/pending) or below:
 
-- The second layout (placement seed 2, run 90) has 2.98 clock delay
-  buffers per 1,000 placed cells against release 1.1's 2.69: its latest
-  taps put the common time 0.12 ns later than the first layout's.
-- Global routing ends 20 tracks over its adjusted capacity on 20 gcell
-  edges (64 on 64 on the second layout), all with free tracks. Detailed
-  routing closes with no violation on both layouts.
-- The flow's own fast-corner session reads the hit inputs' hold about
-  0.13 ns more optimistic than sign-off (trial d of run 88: +0.169 ns
-  against +0.018 ns on `hit_data[0]`). It times both corners in one
-  session, on the largest extraction rules, and picks one reference
-  register for both; which of these makes the difference was not traced.
-  The hold of the hit, scan and reset inputs rests on the hold cells at
-  their pins, not on the flow's repair.
+- Global routing ends 8 tracks over its adjusted capacity on 8 gcell edges
+  (run 99; 5 on 5 on the second layout, run 97), all with free tracks,
+  against release 2.1's aim of none. Most lie in the south field below the
+  side channel between the third and fourth macro columns, where release
+  1.1 and 2.0 overflowed too. Detailed routing closes with no violation.
+- On the second layout (run 97) the chain end at `scan_out[3]` stands
+  0.450 ns (ECO 0.480 ns) after the mean `clk` arrival at ss, inside
+  sign-off's 0.5 ns bar for port registers and over the flow's aim of
+  0.40 ns. Ending the chains only on leaves near the mean (run 98) pushed
+  the first layout's hold buffers over release 1.1's count.
+- The routed ECOs time their own extraction, which on release 2.0's layout
+  read setup at ss up to 0.23 ns under sign-off's and hold at ff up to
+  50 ps from it; their hold margin of 0.06 ns covers that, and `make
+  timing-agreement`, which times the sessions on sign-off's parasitics,
+  does not cover the extraction.
+- The hand-off's sessions read hold at ss 20 ps under sign-off's (0.255
+  against 0.275 ns frozen, 0.249 against 0.274 ns on the ECO, run 99),
+  where setup at ss and hold at tt and ff agree within 1 ps; the cause was
+  not traced.
 - Sign-off's comparison of the RTL with the final netlist passes, but
-  350 (ECO 352) of its 31,249 compare points, in the fit engines' accumulators,
-  rest on 20,000 random cycles rather than a proof (230 of 27,733 in
-  release 1.1).
+  348 of its 31,249 compare points in both layouts of run 99 (350 and 352
+  in run 92), in the fit engines' accumulators, rest on 20,000 random
+  cycles rather than a proof (230 of 27,733 in release 1.1).
 - The flow's own extraction reads a 0.05 ns hold miss at ff from the bus
   entry to the midway register that sign-off's extraction does not (run
   51); the hand-off views use sign-off's.
-- Two surviving mutants are equivalent and have no test that can catch them:
-  bit 1 of a close's page in the vote sequencer's queue, which no later step
-  reads, and a fit engine's test that its step is past zero while it runs.
+- Two mutants survive, and sign-off lists them as survived, not as proved
+  equivalent: survivor 3, `u_hit_input.close_frame[1]` stuck at 1, whose bit
+  goes to the vote sequencer's queue as a close's page and which no later
+  step reads, and survivor 28, the fit engine's test `step >= READ_FIRST`
+  stuck at 1 in `reading`, which holds whenever the engine is active. Both
+  read as equivalent in the RTL; no proof was run, and no test catches them.
 - The side rule reaches 84% of correct sides on the workload, against the
   plan's 92 to 94%: most fits run one time-zero hypothesis below the
   track's, where every distance is a quarter pitch too large, and step 2
@@ -272,7 +334,7 @@ The specification is [doc/specification.rst](doc/specification.rst), and what
 you see at the ports and registers is in
 [doc/interface.rst](doc/interface.rst). The design review is in
 [doc/design_review.rst](doc/design_review.rst) and the notes for chip
-integration, with the hand-off views and what changed from release 1.1, in
+integration, with the hand-off views and what changed from release 2.0, in
 [doc/integration.rst](doc/integration.rst). The flow is described in
 [flow/README.rst](flow/README.rst) and the run records are in [runs/](runs/).
 
@@ -284,7 +346,9 @@ integration, with the hand-off views and what changed from release 1.1, in
 | `make kit-eco` | the kit-update ECO on the frozen routed database |
 | `make handoff` | after `make signoff`: databases, GDS, LEF, Liberty and SPEF of each corner, netlists, constraints and scan chain descriptions of both layouts, and the ECO's cell changes |
 | `make congestion-map`, `make repair-causes` | the global route's congestion map in `runs/`, and the repair buffers by stage, cause and unit |
-| `make own-checks` | the scan shift simulation of both netlists, the ECO's comparison of macros, pins and outline with the frozen layout, its count of banned cells, the port buffers' distance from their pins in both layouts, the four-state simulation, the clock report and the equivalence of the clock gate copies |
+| `make own-checks` | the scan shift simulation of both netlists, the ECO's comparison of macros, pins and outline with the frozen layout, its count of banned cells, the port buffers' distance from their pins in both layouts, the four-state simulation, the clock report, the equivalence of the clock gate copies and the pin table against `doc/pin_table.rst` |
+| `make timing-agreement` | after `make signoff`: the flow's timing sessions on sign-off's parasitics against sign-off, the 20 worst input and register paths, setup at ss and hold at ff, failing over 10 ps |
+| `make pin-table`, `make power-sources` | every pin's position in release 2.0's outline and this one, and sign-off's supply feed points from the power grid |
 | `make equiv-gates`, `make equiv-gates-fault` | the equivalence of the netlists before and after the clock gate copies, and the same check failing on a netlist with one register moved |
 | `make elaborate` | elaboration with one, two and three fit engines, and the stop at four |
 | `python3 tests/gen_cases.py` | regenerates the testbench's case files from the reference model |
