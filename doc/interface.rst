@@ -191,7 +191,8 @@ read. The host then drops ``reg_req``, and ``reg_ack`` falls. A new request is
 taken only after ``reg_ack`` has fallen. The block captures ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` when it accepts the request, so later changes
 have no effect on that transfer. The access itself takes place in one ``clk``
-cycle, and a transfer takes about 10 ``reg_clk`` cycles.
+cycle, after the block accepts the request and before ``reg_ack`` rises, and a
+transfer takes about 10 ``reg_clk`` cycles.
 
 Registers
 ---------
@@ -234,7 +235,7 @@ Registers
      - ``TZERO_SCALE``
      - RW
      - 0x0200
-     - time units per position unit, 8 fractional bits
+     - unsigned, time units per position unit, 8 fractional bits
    * - 0x06
      - ``CONFIG``
      - R
@@ -289,12 +290,12 @@ Registers
      - ``DRIFT_TABLE[j]``
      - RW
      - kept
-     - segment ``j``: slope in bits 15:8, offset in bits 7:0
+     - segment ``j``: unsigned slope in bits 15:8, unsigned offset in bits 7:0
    * - 0x40 to 0x47
      - ``LAYER_STAGGER[l]``
      - RW
      - kept
-     - bits 7:0, position of layer ``l``'s wire 0
+     - bits 7:0 unsigned, position of layer ``l``'s wire 0
    * - 0x80 to 0xBF
      - ``ROW_OFFSET[8 s + l]``
      - RW
@@ -302,13 +303,14 @@ Registers
      - bits 15:0 signed, offset of layer ``l`` in slope row ``s``
 
 Counters are 16 bits and stop at 0xFFFF. Writing any value to a counter clears
-it. Unused addresses read zero and ignore writes, and so do writes to
-read-only registers. ``BUSY`` is high from cycle 0 of every frame started with
-``ENABLE`` high until that frame's last stub slot has passed. ``ALIGNED`` is high
-while frames are running. ``RESYNC_PENDING`` is high from a ``RESYNC`` command
+it. Unused addresses read zero and ignore writes, and so do writes to read-only
+registers. Bits outside a register's fields read zero. ``BUSY`` is high from
+cycle 0 of every frame started with ``ENABLE`` high until that frame's last stub
+slot has passed. ``ALIGNED`` is high while frames are running.
+``RESYNC_PENDING`` is high from a ``RESYNC`` command written while frames run
 until the ``hit_sof`` that starts the next frame. The tables keep their values
-through both resets and are unknown after power-up, so you must load them
-before you set ``ENABLE``.
+through both resets and are unknown after power-up, so you must load them before
+you set ``ENABLE``.
 
 Operation
 ---------
@@ -333,10 +335,11 @@ Where requests meet
      - it stays set
    * - ``ENABLE`` is written during a frame
      - the change acts from the next frame's cycle 0
-   * - a table is written while ``BUSY`` is high
+   * - a table, ``VOTE_THRESHOLD``, ``MAX_DRIFT_TIME`` or ``TZERO_SCALE`` is
+       written while ``BUSY`` is high
      - the frames in flight may use old or new values, entry by entry; their
-       stubs are not defined. Frames that start after the write and after
-       ``BUSY`` has been low use the new values. The block keeps its schedule
+       stubs are not defined. Frames that start after the write use the new
+       values. The block keeps its schedule
    * - ``RESYNC`` while a resynchronization is pending, or before the first
        ``hit_sof``
      - no further effect
