@@ -173,9 +173,12 @@ module kasos_hit_input
   assign frame_enabled = enabled;
   assign acc_frame = number;
   assign acc_slot = slot;
-  assign aligned = running;
-  assign resync_pending = pending;
   assign count_accepted = acc_valid;
   assign count_frame = frame_start;
+
+  // A start from waiting shows in the status from its own cycle, one cycle
+  // before running and pending change.
+  assign aligned = running | sof_start;
+  assign resync_pending = pending & ~sof_start;
 
 endmodule
