@@ -354,10 +354,12 @@ Where requests meet
        still held when the reset ends is taken as a new request, once the
        ``clk`` side has dropped its acknowledge
    * - ``rst_n`` falls during a transfer
-     - if the access has not yet been made, it is made after ``rst_n`` is
-       released, and the transfer completes. If it has, the transfer completes
-       with the data already captured. An access made in the first cycle after
-       the reset ends acts on the reset values
+     - if the access has not yet been made, it is made at one of the first
+       three rising ``clk`` edges after the fall, with the outcome that section
+       Resets gives, or else after ``rst_n`` is released, and the transfer
+       completes. If it has, the transfer completes with the data already
+       captured. An access made in the first cycle after the reset ends acts on
+       the reset values
    * - both resets together
      - every transfer in flight is abandoned; the host must start again
 
@@ -376,31 +378,39 @@ Resets
      - the frame phase (the block waits for ``hit_sof``), the hit queue, every
        frame in flight and its stub slots, the written-word masks, trackers and
        peak holds, ``CONTROL``, ``STATUS``, the thresholds, ``TZERO_SCALE`` and
-       the counters; no register access is made while it is low
+       the counters. An access already requested can still be made at the
+       first three rising ``clk`` edges after ``rst_n`` falls. A table is then
+       read or written whole, a write to a register that ``rst_n`` clears is
+       lost, and a read of such a register returns each bit either as it was
+       before the reset or at its reset value
      - the tables, the macro contents (which the cleared masks make unread),
        and the handshake levels of the register port, so that a transfer in
        flight completes once and only once
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - the ``reg_clk`` side of the register port: ``reg_ack`` and
-       ``reg_rdata`` are low, and no request is passed on
+     - the ``reg_clk`` side of the register port. ``reg_ack`` and
+       ``reg_rdata`` are low at once. Requests are still taken at the first
+       three rising ``reg_clk`` edges after ``reg_rst_n`` falls, and from the
+       fourth no request is passed on
      - every ``clk`` register
 
 Each reset is released through a two-flop synchronizer, so the logic leaves
 reset after the second rising edge of its clock that follows the rise of the
 reset input. ``hit_valid`` and ``hit_sof`` sampled at those two edges are
 ignored and not counted, and the first ones that count are sampled at the
-third edge.
-A register request that is held high while ``reg_rst_n`` rises is taken once
-the ``reg_clk`` side leaves reset.
+third edge. The register port takes each reset through a second two-flop
+synchronizer, so that its requests and accesses start and stop only at clock
+edges. It makes no access before the fifth rising edge of ``clk`` after
+``rst_n`` rises. A register request that is held high while ``reg_rst_n``
+rises is taken at the fifth rising edge of ``reg_clk`` after it, or later
+while the ``clk`` side still holds its acknowledge.
 
 ``rst_n`` must last 4 ``clk`` cycles so that the two-flop reset synchronizer
 and the pipeline behind it are cleared. The ``clk`` side of the handshake
-follows the request level, which only ``reg_rst_n`` clears, so ``clk`` must
-run while ``reg_rst_n`` is held low. ``reg_rst_n`` must last 4 ``reg_clk``
-cycles (200 ns, 16 ``clk`` cycles), which is longer than any ``clk``-side access
-already started and lets its acknowledge settle. No request reaches ``clk``
-while ``reg_rst_n`` is low, and no access is made while ``rst_n`` is low. When
+follows the request level, which the ``reg_clk`` side drops in its reset, so
+both clocks must run while ``reg_rst_n`` is held low. ``reg_rst_n`` must last 4
+``reg_clk`` cycles (200 ns, 16 ``clk`` cycles), which is longer than any
+``clk``-side access already started and lets its acknowledge settle. When
 you leave scan shift, hold both resets low while ``test_mode`` falls, since
 shifting leaves the synchronizers and handshake flip-flops in arbitrary states.
 

@@ -531,7 +531,10 @@ Resets and modes
 
 Each clock domain has its own active-low reset, ``rst_n`` for ``clk`` and
 ``reg_rst_n`` for ``reg_clk``. Each is asserted asynchronously and released
-through a two-flop synchronizer. In ``test_mode`` the synchronizers are
+through a two-flop synchronizer. The register port takes each synchronized
+reset through a further two-flop synchronizer, so that its access enable and
+the request that it takes, which decide state that the resets keep, change
+only at clock edges. In ``test_mode`` the synchronizers are
 bypassed, so that the tester controls the resets and shifting never resets a
 flop. What each reset clears, and its minimum length, is in the interface
 specification.

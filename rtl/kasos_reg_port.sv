@@ -18,21 +18,27 @@ module kasos_reg_port (
     input  logic [15:0] access_rdata
 );
 
+  // The reset's assertion passes the reset synchronizer at once. The
+  // handshake that decides when the held fields load takes it through a
+  // synchronizer of its own instead, so that it changes only at reg_clk edges
+  // and a request is taken whole or not at all.
+  logic reg_live;
+
+  kasos_sync u_reg_live_sync (
+      .clk   (reg_clk),
+      .rst_n (1'b1),
+      .d     (reg_rst_n),
+      .q     (reg_live)
+  );
+
   // reg_clk port registers
   logic        port_req;
   logic        port_we;
   logic [7:0]  port_addr;
   logic [15:0] port_wdata;
 
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
-      port_req <= 1'b0;
-    end else begin
-      port_req <= reg_req;
-    end
-  end
-
   always_ff @(posedge reg_clk) begin
+    port_req <= reg_req;
     port_we <= reg_we;
     port_addr <= reg_addr;
     port_wdata <= reg_wdata;
@@ -44,7 +50,7 @@ module kasos_reg_port (
 
   kasos_sync u_ack_sync (
       .clk   (reg_clk),
-      .rst_n (reg_rst_n),
+      .rst_n (1'b1),
       .d     (ack_level),
       .q     (ack_seen)
   );
@@ -57,19 +63,23 @@ module kasos_reg_port (
   logic [15:0] held_wdata;
   logic [15:0] read_data;
 
-  assign take = port_req & ~request & ~ack_seen;
+  assign take = port_req & reg_live & ~request & ~ack_seen;
+
+  always_ff @(posedge reg_clk) begin
+    if (!port_req || !reg_live) begin
+      request <= 1'b0;
+    end else if (take) begin
+      request <= 1'b1;
+    end
+  end
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      request <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else if (!port_req) begin
-      request <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
-    end else if (take) begin
-      request <= 1'b1;
     end else if (request && ack_seen && !reg_ack) begin
       reg_ack <= 1'b1;
       reg_rdata <= held_we ? 16'd0 : read_data;
@@ -89,7 +99,7 @@ module kasos_reg_port (
 
   // The request synchronizer and the acknowledge level are not cleared by
   // rst_n, so that an access already made is not made again after the reset.
-  // They follow the request, which reg_rst_n clears.
+  // They follow the request, which the reg_clk side drops in its reset.
   kasos_sync u_request_sync (
       .clk   (clk),
       .rst_n (1'b1),
@@ -97,16 +107,18 @@ module kasos_reg_port (
       .q     (request_seen)
   );
 
-  // hold off accesses until rst_n has been released
+  // Hold off accesses while rst_n is low. The access enable decides the
+  // acknowledge, the read data and the table gates, which rst_n keeps, so it
+  // takes the reset through a synchronizer and changes only at clk edges. An
+  // access can still be made in the first clk cycles after rst_n falls.
   logic live;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      live <= 1'b0;
-    end else begin
-      live <= 1'b1;
-    end
-  end
+  kasos_sync u_live_sync (
+      .clk   (clk),
+      .rst_n (1'b1),
+      .d     (rst_n),
+      .q     (live)
+  );
 
   // make the access once per request
   assign access = request_seen & ~ack_level & live;
