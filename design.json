@@ -36,7 +36,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=votes", "+test=frames", "+test=fits", "+test=sides", "+test=resync", "+test=errors", "+test=regport", "+test=resets", "+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=reset_sweep"]
+    "plusargs": ["+test=workload", "+test=votes", "+test=frames", "+test=fits", "+test=sides", "+test=resync", "+test=errors", "+test=regport", "+test=resets", "+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=reset_sweep", "+test=restarts"]
   },
   "spec": "doc/specification.rst",
   "model": "model/kasos_model.py",

@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-OWN_CHECKS = scan-sim scan-sim-eco eco-frozen eco-banned port-buffers port-buffers-eco fourstate clock-report equiv-gates pin-table-doc
+OWN_CHECKS = bench-checks scan-sim scan-sim-eco eco-frozen eco-banned port-buffers port-buffers-eco fourstate clock-report equiv-gates pin-table-doc
 OWN_RESULTS = $(BUILD)/own_checks
 SCAN_CHAINS ?= $(LAYOUT)/scan_chains.txt
 SRAM_MODEL = tests/models/$(SRAM).v
@@ -23,6 +23,10 @@ export SIM_RUN GATE_MODELS SIM_ERRORS SIM_TIMEOUT SRAM_MODEL
 export CLOCK_RUN CLOCK_TIMEOUT CELL_LIB_DIR LAYOUT_ERRORS
 
 .PHONY: own-checks $(OWN_CHECKS)
+
+# every run of the testbench with the RTL checks bound in
+bench-checks:
+	bash tests/bench_checks.sh $(OWN_RESULTS)/bench_checks
 
 # scan shift through every chain, then out of shift and one register read
 scan-sim: chains
