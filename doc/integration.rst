@@ -5,13 +5,111 @@ The sector-collector ASIC carries four Kasos-TPG blocks, one per chamber
 station. Each is a hard block of 2772.88 x 1740.80 um with its own clock
 trees, power grid, scan chains and eight SRAM macros, and you place it as one
 macro at the chip level. This page gives what you need to place, feed, clock,
-time and test it. Every figure names the run that made it. Run 99, in the
-record of release 2.1's outline, built the layouts of release 2.1:
-``make signoff`` from a clean checkout of commit 98d5566, which built the
-frozen layout and its kit-update ECO and signed both off, followed in the
-same build folder by ``make handoff``. Run 92 built the layouts of release
-2.0 in the same way from commit b13c19f, and run 78 is the release run of
-release 1.1.
+time and test it. Every figure names the run that made it. Run 102 built
+the layouts of release 2.2: ``make signoff`` from a clean checkout of commit
+7773d2c, which built the frozen layout and its kit-update ECO and signed both
+off, followed in the same build folder by ``make handoff``. Run 99, in the
+record of release 2.1's outline, built the layouts of release 2.1 in the
+same way from commit 98d5566, run 92 those of release 2.0 from commit
+b13c19f, and run 78 is the release run of release 1.1.
+
+Changes from release 2.1
+------------------------
+
+Release 2.2 mends two faults in the RTL of release 2.1 and lays the block out
+again on release 2.1's outline, pins, constraints and flow.
+
+``STATUS.ALIGNED`` now rises, and ``STATUS.RESYNC_PENDING`` falls, in the
+cycle in which a ``hit_sof`` starts the frames from waiting, after reset or
+after a ``RESYNC`` gap. In release 2.1 both bits lagged that start by one
+cycle, and at a restart right at the end of a resynchronized frame
+``ALIGNED`` fell for one cycle. The stubs and the counters are unchanged.
+
+The register port now takes each synchronized reset through a further
+two-flop synchronizer before it gates the access enable and the request
+(section Resets). An access already requested can still be made at the first
+three rising ``clk`` edges after ``rst_n`` falls. A table is then read or
+written whole, a write to a register that ``rst_n`` clears is lost, and a read
+of such a register returns an undefined value. Requests are still taken at the first three rising ``reg_clk``
+edges after ``reg_rst_n`` falls, and from the fourth none is passed on. After
+a reset the port makes no access before the fifth rising ``clk`` edge after
+``rst_n`` rises, and a request held while ``reg_rst_n`` rises is taken at the
+fifth rising ``reg_clk`` edge after it, or later. The Kasos-TPG interface
+specification, sections Resets and Where requests meet, gives these rules. The
+new synchronizers bring the scan chains to 10,241 flip-flops, and the
+stitching keeps all six two-flop synchronizers of the design whole (section
+Scan).
+
+The die, the pins, the abstract's pin shapes, the supply pins, the port
+budgets and the constraints are those of release 2.1. The frozen and ECO DEFs
+of run 102 and the abstracts of both layouts place every signal pin at its
+release 2.1 position in the table of section Changes from release 2.0, so no
+route to the block moves.
+
+The new layout has a new clock tree. The mean ``clk`` insertion at ss rises
+from 4.074 ns (run 99) to 4.153 ns (run 102), and from 4.211 to 4.290 ns on
+the ECO. Balance the chip's tree about 0.08 ns later at ss, and 0.03 to
+0.05 ns later at tt and ff, accordingly (section Clocks). The clock skew falls
+from 0.996 to 0.801 ns. The functional port registers lie within 0.264 ns of
+the mean ``clk`` arrival at ss, 0.275 ns on the ECO, and the farthest is a hit
+register that arrives early.
+
+Setup at ss rises by 0.09 ns, and the worst setup path again lies inside a
+fit engine and touches no port. In run 102 the hand-off's logs read every
+worst slack within 0.002 ns of sign-off's, hold at ss included. On the worst
+paths of each mode, the layout flow's own timing session on sign-off's
+parasitics (``make timing-agreement``) agreed with sign-off within 1.7 ps on
+the frozen layout and 2.6 ps on the ECO. The power on the testbench's workload
+is 151.7 mW, and 152.4 mW on the ECO, in both runs.
+
+.. list-table:: Release 2.1 (run 99) against release 2.2 (run 102)
+   :header-rows: 1
+
+   * - Figure
+     - Run 99
+     - Run 102
+   * - mean ``clk`` insertion at ss, frozen and ECO
+     - 4.074 and 4.211 ns
+     - 4.153 and 4.290 ns
+   * - ``clk`` insertion at ss, least to largest, frozen
+     - 3.732 to 4.728 ns
+     - 3.792 to 4.593 ns
+   * - clock skew by sign-off, frozen and ECO
+     - 0.996 and 1.033 ns
+     - 0.801 and 0.842 ns
+   * - functional port registers, farthest from the mean ``clk`` arrival
+       at ss, frozen and ECO
+     - 0.237 and 0.237 ns
+     - 0.264 and 0.275 ns
+   * - setup slack at ss, frozen and ECO
+     - +0.691 and +0.602 ns
+     - +0.783 and +0.689 ns
+   * - hold slack at ff, frozen and ECO
+     - +0.041 and +0.039 ns
+     - +0.053 and +0.047 ns
+   * - placed cells, frozen and ECO
+     - 49,068 and 49,080
+     - 48,842 and 48,862
+   * - clock trees' share of the power, frozen and ECO
+     - 22.7 and 23.2 mW
+     - 22.7 and 23.1 mW
+   * - worst static IR drop, frozen and ECO
+     - 1.32% and 1.33%
+     - 1.31% and 1.31%
+   * - clock gates, copies included
+     - 201
+     - 209
+   * - delay cells of the ``clk`` tree
+     - 98
+     - 115
+   * - flip-flops in the scan chains, and in chain 8 on ``reg_clk``
+     - 10,238 and 73
+     - 10,241 and 75
+
+The longest scan chain still holds 1,271 flip-flops and the clock gates still
+hold 6,748 of them, but the order and the gated count of each chain change.
+The farthest port buffer still stands 17.1 um from its pin. The sections
+below give run 102's figures.
 
 Changes from release 2.0
 ------------------------
@@ -132,7 +230,7 @@ fit engine and touches no port, and the port budgets are unchanged.
 
 The scan chains keep their lengths (1,271 flip-flops in the longest) and
 the 6,748 flip-flops behind clock gates in all, but their order and the
-gated count of each chain change. The sections below give run 99's figures.
+gated count of each chain change.
 
 Changes from release 1.1
 ------------------------
@@ -253,10 +351,10 @@ the slow corner, against a reference register named in each
 Outline and pins
 ----------------
 
-The die is 2772.88 x 1740.80 um with a core of 2752.64 x 1719.04 um (run 99).
+The die is 2772.88 x 1740.80 um with a core of 2752.64 x 1719.04 um (run 102).
 Hits enter on the west edge, stubs leave on the east edge, and the register
 port, clocks, resets and test pins are on the south edge. Coordinates below
-are pin centres from the frozen DEF of run 99, and the ECO keeps them. The
+are pin centres from the frozen DEF of run 102, and the ECO keeps them. The
 section Changes from release 2.0 gives every pin's position.
 
 .. list-table::
@@ -305,18 +403,26 @@ Every input and output port other than the two clocks has a ``buf_2`` of
 its own, which a separate flow stage places in the field beside the pin and
 keeps from later repair and legalization. Behind each ``hit_`` and
 ``scan_in`` input, and behind ``rst_n`` and ``reg_rst_n``, a
-``dlymetal6s6s_1`` hold cell follows the buffer. In run 99 the farthest
-buffers (``stub_data[22]``, ``stub_data[37]`` and ``stub_data[39]``) stand
-17.1 um from their pins, counted along x and y from the buffer's centre to
-the pin's centre, in both final layouts, as the port stage left them. The
-flow's own checks fail a final or ECO layout in which a buffer stands more
-than 20 um from its pin. Hold repair added no cell behind any input's buffer
-or hold cell (run 99, both layouts), where run 92 had one ``clkdlybuf4s50_1``
-behind the hold cell of ``rst_n``. Each clock pin drives the ``clkbuf_16`` at
-the root of its trunk, and in both layouts of run 99 an antenna diode
-(``diode_2``) also hangs on the ``clk`` net. The timing models give the
-capacitance and the limits of each pin. The block was signed off with
-``sky130_fd_sc_hd__buf_4`` driving each input and 10 fF on each output.
+``dlymetal6s6s_1`` hold cell follows the buffer. In run 102 the farthest
+buffers (``stub_data[3]``, ``stub_data[20]``, ``stub_data[22]``,
+``stub_data[37]`` and ``stub_data[39]``) stand 17.1 um from their pins,
+counted along x and y from the buffer's centre to the pin's centre, in both
+final layouts, as the port stage left them. The flow's own checks fail a
+final or ECO layout in which a buffer stands more than 20 um from its pin.
+
+Hold repair added no cell behind the buffer or hold cell of any hit or scan
+input (run 102, both layouts). Behind the hold cells of the two resets, after
+a repair buffer, it added cells in front of their synchronizers. A
+``clkdlybuf4s50_1`` followed by a ``buf_1`` drives the reset pins of both
+stages of the ``rst_n`` synchronizer, and a ``clkdlybuf4s25_1`` drives that of
+the first stage of the ``reg_rst_n`` synchronizer. On the ECO, hold repair
+also put a ``buf_1`` between each of six stub registers and its port buffer
+(``stub_data[32]``, ``[37]``, ``[38]``, ``[40]``, ``[41]`` and ``[42]``).
+Each clock pin drives the ``clkbuf_16`` at the root of its trunk, and in both
+layouts of run 102 an antenna diode (``diode_2``) also hangs on the ``clk``
+net. The timing models give the capacitance and the limits of each pin. The
+block was signed off with ``sky130_fd_sc_hd__buf_4`` driving each input and
+10 fF on each output.
 
 Clocks
 ------
@@ -327,12 +433,12 @@ from ``clkbuf_8`` and ``clkbuf_16``. The trunk of ``clk`` is designed from the
 floorplan. A spine of ``clkbuf_16`` repeaters runs from the pin into the south
 field, east along it into the east field and north through that field, and
 from the south field through a gap between the macro columns into the central
-channel. Each clock gate has copies beside its register clusters (187 copies,
-201 gates in all, run 99). The taps and clock gates over the registers at the
+channel. Each clock gate has copies beside its register clusters (195 copies,
+209 gates in all, run 102). The taps and clock gates over the registers at the
 data ports join their spine point first and without a hub. The other gates,
 a buffer over each macro's clock pins and taps over clusters of registers and
 of spare flip-flops join the spine through hubs, and the tree builder grows
-the leaves under them. Delay cells (``clkdlybuf4s18_2``, 98 in run 99) bring
+the leaves under them. Delay cells (``clkdlybuf4s18_2``, 115 in run 102) bring
 every tap to a common arrival, and taps under the same hub or spine point
 share them on the trunk. The latest taps, which hold no more than 5% of the
 sinks, keep their own arrival. ``reg_clk`` has one tap, driven from its pin.
@@ -349,53 +455,53 @@ port budgets count from the block's registers.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``, frozen, mean
-     - run 99 frozen sign-off
-     - 4.074
-     - 2.279
-     - 1.508
+     - run 102 frozen sign-off
+     - 4.153
+     - 2.324
+     - 1.536
    * - ``clk``, frozen, least to largest
-     - run 99 frozen sign-off
-     - 3.732 to 4.728
-     - 2.087 to 2.661
-     - 1.366 to 1.777
+     - run 102 frozen sign-off
+     - 3.792 to 4.593
+     - 2.098 to 2.564
+     - 1.372 to 1.694
    * - ``reg_clk``, frozen, mean
-     - run 99 frozen sign-off
-     - 2.030
+     - run 102 frozen sign-off
+     - 2.036
      - 1.143
-     - 0.770
+     - 0.769
    * - ``reg_clk``, frozen, least to largest
-     - run 99 frozen sign-off
-     - 1.983 to 2.056
-     - 1.116 to 1.156
-     - 0.753 to 0.778
+     - run 102 frozen sign-off
+     - 1.987 to 2.062
+     - 1.119 to 1.160
+     - 0.751 to 0.781
    * - ``clk``, ECO, mean
-     - run 99 ECO sign-off
-     - 4.211
-     - 2.355
-     - 1.554
+     - run 102 ECO sign-off
+     - 4.290
+     - 2.400
+     - 1.583
    * - ``clk``, ECO, least to largest
-     - run 99 ECO sign-off
-     - 3.875 to 4.908
-     - 2.162 to 2.762
-     - 1.413 to 1.839
+     - run 102 ECO sign-off
+     - 3.925 to 4.767
+     - 2.171 to 2.662
+     - 1.417 to 1.753
    * - ``reg_clk``, ECO, mean
-     - run 99 ECO sign-off
-     - 2.089
-     - 1.176
-     - 0.792
+     - run 102 ECO sign-off
+     - 2.098
+     - 1.179
+     - 0.791
    * - ``reg_clk``, ECO, least to largest
-     - run 99 ECO sign-off
-     - 2.039 to 2.118
-     - 1.147 to 1.191
-     - 0.774 to 0.801
+     - run 102 ECO sign-off
+     - 2.050 to 2.126
+     - 1.156 to 1.196
+     - 0.775 to 0.804
    * - SRAM clock pins, frozen, least to largest (mean)
-     - run 99 clock report
-     - 3.738 to 4.296 (3.961)
-     - 2.128 to 2.443 (2.261)
-     - 1.412 to 1.612 (1.498)
+     - run 102 clock report
+     - 3.817 to 4.231 (4.027)
+     - 2.161 to 2.413 (2.299)
+     - 1.422 to 1.598 (1.523)
 
-The ``clk`` figures cover 10,201 registers, the 36 spare flip-flops among
-them, and ``reg_clk`` has 73. The register rows are sign-off's arrivals at the
+The ``clk`` figures cover 10,202 registers, the 36 spare flip-flops among
+them, and ``reg_clk`` has 75. The register rows are sign-off's arrivals at the
 register clock pins. The 16 clock pins of the SRAM macros are not among them.
 Their row comes from the project's clock report (``make own-checks``) on the
 frozen layout with sign-off's parasitics, which reads the same register
@@ -409,19 +515,22 @@ Port timing
 
 The constraints give each port a delay against the clock arrival at a
 reference register, which they pick near the mean arrival when the hand-off
-reads them at the slow corner. In the functional constraints of run 99's
-frozen layout the references are ``u_vote_sequencer.queue[5][2]$_DFFE_PP_``
-for ``clk`` and ``u_reg_port.port_wdata[8]$_DFF_P_`` for ``reg_clk``. The
-ECO's constraints use ``u_vote_sequencer.queue[3][2]$_DFFE_PP_`` for ``clk``
-and the same ``reg_clk`` register. By sign-off's arrivals every reference
-lies within 0.005 ns of its clock's mean in the table above, at every corner
-and in both layouts. Counted from the clock edge at the block's own clock
-pin, an input must therefore be valid by the mean insertion delay plus its
-input delay, and must not change before the mean insertion delay. An output
-is valid by the mean insertion delay plus the period less its output delay,
-and does not change before the mean insertion delay.
+reads them at the slow corner. In the functional constraints of run 102's
+frozen layout the references are ``u_frame_buffer.hit_dist[64][1]$_DFFE_PP_``
+for ``clk`` and ``u_reg_port.port_wdata[14]$_DFF_P_`` for ``reg_clk``. The
+ECO's constraints use ``u_frame_buffer.hit_dist[65][7]$_DFFE_PP_`` for ``clk``
+and ``u_reg_port.held_wdata[3]$_DFFE_PP_`` for ``reg_clk``. By sign-off's
+arrivals every reference lies within 0.001 ns of its clock's mean in the
+table above at ss, in both layouts, and the ``reg_clk`` references also at tt
+and ff. The ``clk`` references arrive 0.015 and 0.019 ns after the mean at tt
+and ff on the frozen layout, and 0.014 and 0.019 ns after it on the ECO.
+Counted from the clock edge at the block's own clock pin, an input must
+therefore be valid by the mean insertion delay plus its input delay, and must
+not change before the mean insertion delay. An output is valid by the mean
+insertion delay plus the period less its output delay, and does not change
+before the mean insertion delay.
 
-.. list-table:: Functional mode, ns after the clock edge at the block's clock pin, frozen layout of run 99
+.. list-table:: Functional mode, ns after the clock edge at the block's clock pin, frozen layout of run 102
    :header-rows: 1
 
    * - Ports
@@ -433,49 +542,49 @@ and does not change before the mean insertion delay.
    * - ``hit_*``
      - ``clk``
      - input delay 5.0 max, 0.0 min
-     - valid by 9.07, held to 4.07
-     - valid by 7.28, held to 2.28
-     - valid by 6.51, held to 1.51
+     - valid by 9.15, held to 4.15
+     - valid by 7.32, held to 2.32
+     - valid by 6.54, held to 1.54
    * - ``stub_*``
      - ``clk``
      - output delay 6.2 max, 0.0 min
-     - valid by 10.35, held to 4.07
-     - valid by 8.55, held to 2.28
-     - valid by 7.78, held to 1.51
+     - valid by 10.43, held to 4.15
+     - valid by 8.60, held to 2.32
+     - valid by 7.81, held to 1.54
    * - ``rst_n``, ``scan_in[0:7]``
      - ``clk``
      - input delay 4.99 max (40%), 0.0 min
-     - valid by 9.06, held to 4.07
-     - valid by 7.27, held to 2.28
-     - valid by 6.50, held to 1.51
+     - valid by 9.14, held to 4.15
+     - valid by 7.31, held to 2.32
+     - valid by 6.53, held to 1.54
    * - ``scan_out[0:7]``
      - ``clk``
      - output delay 4.99 max (40%), 0.0 min
-     - valid by 11.56, held to 4.07
-     - valid by 9.76, held to 2.28
-     - valid by 8.99, held to 1.51
+     - valid by 11.64, held to 4.15
+     - valid by 9.81, held to 2.32
+     - valid by 9.02, held to 1.54
    * - ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - input delay 22.0 max, 0.0 min
-     - valid by 24.03, held to 2.03
+     - valid by 24.04, held to 2.04
      - valid by 23.14, held to 1.14
      - valid by 22.77, held to 0.77
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - output delay 22.0 max, 0.0 min
-     - valid by 30.03, held to 2.03
+     - valid by 30.04, held to 2.04
      - valid by 29.14, held to 1.14
      - valid by 28.77, held to 0.77
    * - ``scan_in[8]``
      - ``reg_clk``
      - input delay 20.0 max (40%), 0.0 min
-     - valid by 22.03, held to 2.03
+     - valid by 22.04, held to 2.04
      - valid by 21.14, held to 1.14
      - valid by 20.77, held to 0.77
    * - ``scan_out[8]``
      - ``reg_clk``
      - output delay 20.0 max (40%), 0.0 min
-     - valid by 32.03, held to 2.03
+     - valid by 32.04, held to 2.04
      - valid by 31.14, held to 1.14
      - valid by 30.77, held to 0.77
 
@@ -485,7 +594,7 @@ from the next edge. For the ECO's views every time moves by the difference of
 the ECO's mean, up to 0.14 ns later. ``test_mode`` and ``scan_en`` are static
 in both modes and are not timed. In scan shift both clocks run at 50 ns, and
 every ``clk`` port gets 20 ns (40%) of it, so ``scan_in[0:7]`` must be valid
-by 24.07 ns and ``scan_out[0:7]`` is valid by 34.07 ns at ss (run 99, frozen
+by 24.15 ns and ``scan_out[0:7]`` is valid by 34.15 ns at ss (run 102, frozen
 layout).
 
 The budgets are what the block was signed off against, with the clock
@@ -493,11 +602,11 @@ uncertainty of 0.37 ns (setup) and 0.05 ns (hold) on ``clk`` and 1.5 ns and
 0.05 ns on ``reg_clk``, and a derate of 5% on cells and wires. The timing
 models give the block's real windows, which are wider. At ss and with no
 slew at the clock or the pin, the ECO's model asks ``hit_data[0]`` to be
-valid 1.94 ns after the capturing edge at the pin and held to 2.98 ns after
-it, and the whole ``hit_data`` bus to be valid 0.96 ns after the edge and
-held to 3.15 ns. It drives ``stub_data[0]`` 4.80 to 4.88 ns after the edge
-with no load beyond the pin, and the whole ``stub_data`` bus 4.59 to 5.27 ns
-(the hand-off of run 99's layouts). The hand-off's logs warn that the models
+valid 1.90 ns after the capturing edge at the pin and held to 2.95 ns after
+it, and the whole ``hit_data`` bus to be valid 0.95 ns after the edge and
+held to 3.12 ns. It drives ``stub_data[0]`` 5.17 to 5.24 ns after the edge
+with no load beyond the pin, and the whole ``stub_data`` bus 4.70 to 5.53 ns
+(the hand-off of run 102's layouts). The hand-off's logs warn that the models
 leave out path exceptions given with ``-through`` or ``-to``, so that a model
 may be tighter than the block.
 
@@ -550,21 +659,21 @@ drop was not analysed with fewer.
      - Power
      - ``VDD``
      - ``VSS``
-   * - frozen, run 99
+   * - frozen, run 102
      - 151.7 mW
-     - 1.32% (23.8 mV)
+     - 1.31% (23.6 mV)
      - 1.23% (22.1 mV)
-   * - ECO, run 99
+   * - ECO, run 102
      - 152.4 mW
-     - 1.33% (23.9 mV)
+     - 1.31% (23.7 mV)
      - 1.23% (22.1 mV)
 
 The power is that of the testbench's workload, in which the macros' share
-(105 mW in run 99) rests on the 10 mW figure of the limits, so the drop is an
-estimate. The limit of 3% per rail holds for the whole path from the chip's
-supply to the block's cells, and the drops add. The ECO takes 1.33% of it, so
-the chip's grid may drop at most 1.67% (30.1 mV) from its supply to the
-ends of the block's straps while it delivers about 85 mA (152.4 mW at
+(105 mW in run 102) rests on the 10 mW figure of the limits, so the drop is
+an estimate. The limit of 3% per rail holds for the whole path from the
+chip's supply to the block's cells, and the drops add. The ECO takes 1.31% of
+it, so the chip's grid may drop at most 1.69% (30.3 mV) from its supply to
+the ends of the block's straps while it delivers about 85 mA (152.4 mW at
 1.80 V).
 
 Resets
@@ -583,13 +692,21 @@ Resets
      - through a two-flop synchronizer on ``clk``
    * - ``reg_rst_n``
      - asynchronous, active low
-     - 4 ``reg_clk`` cycles (200 ns), with ``clk`` running
+     - 4 ``reg_clk`` cycles (200 ns), with ``clk`` and ``reg_clk`` running
      - through a two-flop synchronizer on ``reg_clk``
 
 The logic leaves reset after the second rising edge of its clock that follows
-the rise of the reset input. ``test_mode`` bypasses both synchronizers, so in
-test the pins drive the flip-flops' resets directly. The Kasos-TPG interface
-specification, section Resets, gives what each reset clears and keeps.
+the rise of the reset input. The register port takes each synchronized reset
+through a further two-flop synchronizer (``u_live_sync`` on ``clk`` and
+``u_reg_live_sync`` on ``reg_clk``, in ``u_reg_port``) before it gates the
+access enable and the request, so that its accesses and requests start and
+stop only at clock edges. It makes no access before the fifth rising ``clk``
+edge after ``rst_n`` rises, and an access already requested can still be made
+at the first three rising ``clk`` edges after ``rst_n`` falls. ``test_mode``
+bypasses both reset synchronizers, so in test the pins drive the flip-flops'
+resets directly. The Kasos-TPG interface specification, section Resets, gives
+what each reset clears and keeps and how the register port behaves around a
+reset.
 
 Scan
 ----
@@ -599,9 +716,11 @@ orders them by clock leaf. It deals the leaves of ``clk`` to chains 0 to 7
 from west to east, so that neighbours in a chain mostly share a leaf.
 Chains 0 to 7 hold the ``clk`` flip-flops and chain 8 the ``reg_clk``
 flip-flops, from ``scan_in[i]`` to ``scan_out[i]``. No chain mixes clocks, so
-no lockup latch is needed. The 36 spare flip-flops are in no chain.
+no lockup latch is needed. The stitching keeps the two stages of each of the
+six two-flop synchronizers next to each other in one chain. The 36 spare
+flip-flops are in no chain.
 
-.. list-table:: Chain lengths, run 99, the same in the frozen layout and the ECO
+.. list-table:: Chain lengths, run 102, the same in the frozen layout and the ECO
    :header-rows: 1
 
    * - Chain
@@ -611,7 +730,7 @@ no lockup latch is needed. The 36 spare flip-flops are in no chain.
    * - 0
      - ``clk``
      - 1,271
-     - 842
+     - 863
    * - 1
      - ``clk``
      - 1,271
@@ -619,36 +738,36 @@ no lockup latch is needed. The 36 spare flip-flops are in no chain.
    * - 2
      - ``clk``
      - 1,271
-     - 1,051
+     - 1,022
    * - 3
      - ``clk``
      - 1,271
-     - 1,259
+     - 1,267
    * - 4
      - ``clk``
      - 1,271
-     - 869
+     - 887
    * - 5
      - ``clk``
-     - 1,270
-     - 627
+     - 1,271
+     - 691
    * - 6
      - ``clk``
      - 1,270
-     - 689
+     - 710
    * - 7
      - ``clk``
      - 1,270
-     - 714
+     - 611
    * - 8
      - ``reg_clk``
-     - 73
+     - 75
      - 0
 
 To shift, hold ``rst_n`` and ``reg_rst_n`` high, raise ``test_mode`` and
 ``scan_en``, and pulse both clocks at 20 MHz or slower. A full load takes
 1,271 ``clk`` cycles (63.55 us at 20 MHz), and chain 8 is loaded after its
-first 73 ``reg_clk`` cycles. ``scan_en`` is also the test enable of the clock
+first 75 ``reg_clk`` cycles. ``scan_en`` is also the test enable of the clock
 gates, which hold 6,748 of the ``clk`` flip-flops. To leave scan, hold both
 resets low while ``test_mode`` falls, since shifting leaves the synchronizers
 and the handshake flip-flops in arbitrary states, then release them as in
@@ -668,7 +787,7 @@ with an error if a chain breaks, forks, loops or inverts, if a flip-flop is
 reached twice or lies on no chain, if a chain mixes clocks, if a clock gate
 is not held open in shift, or if the order differs in any place from the
 chains that the layout flow stitched and ordered. The ECO keeps the frozen
-layout's chains, and in run 99 the two files differ only in their first
+layout's chains, and in run 102 the two files differ only in their first
 comment line.
 
 The file is plain text with one keyword and its values on each line, and
@@ -715,7 +834,7 @@ without the Verilog escape. The netlist is flat, so the dots and brackets
 belong to the name and mark no hierarchy. For example,
 ``g_bank[1].u_bank.write_word[7]$_DFF_P_`` stands for the escaped identifier
 ``\g_bank[1].u_bank.write_word[7]$_DFF_P_`` of ``kasos_tpg.v``. The header
-and the start of chain 0 read as follows in run 99.
+and the start of chain 0 read as follows in run 102.
 
 .. code-block:: text
 
@@ -734,11 +853,11 @@ and the start of chain 0 read as follows in run 99.
    scan_out scan_out[0]
    clock clk rise
    length 1271
-   gated 842
-   flop u_vote_sequencer.bus_base[7]$_DFF_P_ SCD Q -
-   flop u_vote_sequencer.bus_base[1]$_DFF_P_ SCD Q -
+   gated 863
+   flop u_vote_sequencer.bus_base[5]$_DFF_P_ SCD Q -
+   flop u_vote_sequencer.bus_base[4]$_DFF_P_ SCD Q -
    ...
-   flop g_bank[2].u_bank.write_word[7]$_DFF_P_ SCD Q g_bank[2].u_bank.u_clock_gate.u_cell_copy_7
+   flop g_bank[2].u_bank.write_word[7]$_DFF_P_ SCD Q g_bank[2].u_bank.u_clock_gate.u_cell_copy_6
    ...
    end chain
 
@@ -746,7 +865,7 @@ Give your test generation the hand-off netlist, the scan ports, the clocks
 with their edges and the constant ports from this file, and let it check
 the chains itself before it writes patterns. Take the file of the layout
 that you integrate, since a new layout may stitch its chains in another
-order, as release 2.1's did.
+order, as those of releases 2.1 and 2.2 did.
 
 SRAM estimates
 --------------
@@ -760,12 +879,11 @@ comment that ``flow/mark_sram_arcs.py`` adds. A port with such paths would
 have its pin and arcs marked "SRAM estimate".
 
 Inside the block the paths into and out of the macros rest on the view. At tt
-and ff the block's worst setup path leaves a macro in both layouts, and at tt
-its worst hold path enters one in both layouts. On the ECO the worst hold
-path at ff enters a macro too, so the ECO's hold slack at ff (+0.039 ns)
-rests on the view (the hand-off of run 99's layouts).
+and ff the block's worst setup path leaves a macro in both layouts. No worst
+hold path of either layout touches a macro at any corner, so the hold slacks
+do not rest on the view (the hand-off of run 102's layouts).
 
-.. list-table:: Worst slack in ns of the paths at the macros, ECO, the hand-off of run 99's layouts
+.. list-table:: Worst slack in ns of the paths at the macros, ECO, the hand-off of run 102's layouts
    :header-rows: 1
 
    * - Paths
@@ -773,21 +891,21 @@ rests on the view (the hand-off of run 99's layouts).
      - tt_025C_1v80
      - ff_n40C_1v95
    * - into the macros, setup
-     - 8.545
-     - 10.160
-     - 10.815
+     - 8.041
+     - 9.878
+     - 10.637
    * - into the macros, hold
-     - 0.280
-     - 0.072
-     - 0.039
+     - 0.549
+     - 0.219
+     - 0.127
    * - out of the macros, setup
-     - 3.584
-     - 4.482
-     - 4.821
+     - 3.354
+     - 4.401
+     - 4.772
    * - out of the macros, hold
-     - 6.136
-     - 6.311
-     - 6.413
+     - 6.096
+     - 6.306
+     - 6.401
 
 The power and the IR drop rest on the 10 mW figure for each macro, not on a
 view.

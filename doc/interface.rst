@@ -381,8 +381,7 @@ Resets
        the counters. An access already requested can still be made at the
        first three rising ``clk`` edges after ``rst_n`` falls. A table is then
        read or written whole, a write to a register that ``rst_n`` clears is
-       lost, and a read of such a register returns each bit either as it was
-       before the reset or at its reset value
+       lost, and a read of such a register returns an undefined value
      - the tables, the macro contents (which the cleared masks make unread),
        and the handshake levels of the register port, so that a transfer in
        flight completes once and only once
