@@ -1077,6 +1077,60 @@ and macros.
      - as run 99
      - 0
      - 48%
+   * - 100
+     - 16_restarts_resets
+     - final layout, release 2.1 rebuilt on this machine, flow only
+     - +0.615 (flow)
+     - 0
+     - +0.062 (flow)
+     - not read
+     - 0
+     - not read
+   * - 101
+     - 16_restarts_resets
+     - kit-update ECO, the mended RTL, quick sign-off of the frozen layout
+     - +0.783
+     - 0
+     - +0.053
+     - not read, 7
+     - 0
+     - not read
+   * - 102
+     - 16_restarts_resets
+     - sign-off, release 2.2
+     - +0.783
+     - 0
+     - +0.053
+     - not read, 7
+     - 0
+     - 48%
+   * - 102 ECO
+     - 16_restarts_resets
+     - sign-off, release 2.2
+     - +0.689
+     - 0
+     - +0.047
+     - as run 102
+     - 0
+     - 48%
+   * - 103
+     - 16_restarts_resets
+     - quick sign-off, placement seed 2
+     - +0.650
+     - 0
+     - +0.045
+     - not read, 4
+     - 0
+     - not read
+   * - 103 ECO
+     - 16_restarts_resets
+     - quick sign-off, placement seed 2
+     - +0.584
+     - 0
+     - +0.040
+     - as run 103
+     - 0
+     - not read
 
 Runs 1 to 11 are the field studies of ``01_fields.rst`` and
 ``02_tracks.rst``; run 8 also stands for a variant with the fit engines in
@@ -1127,8 +1181,13 @@ commit b13c19f, release 2.0. Runs 93 to 99 (``15_outline.rst``) lay release
 and the padding, judged at global route, runs 94 and 95 commit ea19c10 on
 both placement seeds, runs 96 to 98 the clock trunk's treatment of the port
 registers on both seeds (run 97 is the kept one, on seed 2), and run 99
-``make signoff`` from a clean checkout of commit 98d5566, release 2.1, whose
-figures ``signoff.csv`` now holds. ``release2_paths.rst`` gives the worst
+``make signoff`` from a clean checkout of commit 98d5566, release 2.1. Runs
+100 to 103 (``16_restarts_resets.rst``) lay out release 2.2's RTL, which
+mends the status at a frame restart and the register port's reset paths:
+run 100 rebuilds release 2.1 on this machine, run 101 the mended RTL, run
+102 ``make signoff`` from a clean checkout of commit 7773d2c, release 2.2,
+whose figures ``signoff.csv`` now holds, and run 103 the same commit on
+placement seed 2. ``release2_paths.rst`` gives the worst
 paths of release 2.0's release runs.
 
 Pictures
@@ -1136,8 +1195,8 @@ Pictures
 
 ``kasos_tpg_placed.png`` is the placement of the final flow, and
 ``kasos_tpg_routed.png`` its routed layout, both without the supply grid,
-taps and fillers, at 4 um a pixel, from run 99. ``make pictures`` draws them
+taps and fillers, at 4 um a pixel, from run 102. ``make pictures`` draws them
 again. ``kasos_tpg_congestion.png`` and ``kasos_tpg_congestion_south.png``
-are the congestion maps of run 99's global route (``make congestion-map``),
+are the congestion maps of run 102's global route (``make congestion-map``),
 and ``kasos_tpg_congestion_2_0.png`` and ``kasos_tpg_congestion_south_2_0.png``
 those of run 92, release 2.0.
