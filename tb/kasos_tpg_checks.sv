@@ -22,6 +22,7 @@ module kasos_frame_phase_check (
   int waiting = 0;
   bit after_reset = 1'b0;
   int mismatches = 0;
+  int gapless_restarts = 0;
   string found;
   longint cycle = 0;
 
@@ -65,6 +66,7 @@ module kasos_frame_phase_check (
     string cause;
     if (after_reset) cause = "the reset";
     else cause = $sformatf("a resynchronized end (RESYNC in frame cycle %0d)", resync_cycle);
+    if (!after_reset && waiting == 0) gapless_restarts++;
     $display("frame phase: clk cycle %0d starts a frame %0d cycles after %s", cycle + 1, waiting,
              cause);
   endfunction
@@ -83,6 +85,15 @@ module kasos_frame_phase_check (
     end
   end
 
+  // The restarts case must reach a restart with no gap, which the bench's
+  // timing decides, so fail if none was seen.
+  final begin
+    string test;
+    if ($value$plusargs("test=%s", test) && test == "restarts" && gapless_restarts == 0) begin
+      $error("frame phase: the restarts case gave no restart right at a resynchronized end");
+    end
+  end
+
 endmodule
 
 // Access enable of kasos_reg_port against the clk edges
@@ -96,6 +107,7 @@ module kasos_access_edge_check (
 
   realtime edge_time = -1.0;
   int late_changes = 0;
+  int falls_in_access = 0;
 
   always @(posedge clk) edge_time = $realtime;
 
@@ -113,8 +125,19 @@ module kasos_access_edge_check (
 
   // note each rst_n fall inside an access cycle
   always @(negedge rst_n) begin
-    if (access === 1'b1) $display("register port: rst_n fell in an access cycle at %0.3f ns",
-                                  $realtime);
+    if (access === 1'b1) begin
+      falls_in_access++;
+      $display("register port: rst_n fell in an access cycle at %0.3f ns", $realtime);
+    end
+  end
+
+  // The restarts case must put an rst_n fall inside an access cycle, which the
+  // bench's reg_clk phase decides, so fail if none was seen.
+  final begin
+    string test;
+    if ($value$plusargs("test=%s", test) && test == "restarts" && falls_in_access == 0) begin
+      $error("register port: the restarts case put no rst_n fall inside an access cycle");
+    end
   end
 
 endmodule
