@@ -104,9 +104,15 @@ pass.
 
 Only 2 of the 40 ``rst_n`` offsets fall in the one cycle in which the access
 enable is high, and the ``RESYNC`` lands in frame cycles 14 to 16. Both
-depend on the bench's ``reg_clk`` phase, and neither is asserted by the
-case. The frame-phase model was not run with a ``RESYNC`` in frame cycle 127
-or 0.
+depend on the bench's ``reg_clk`` phase. After the release (commit
+42e3a6e) the checks fail ``restarts`` if it gives no ``rst_n`` fall in
+an access cycle or no restart right at a resynchronized end; run on the
+regport case under the name ``restarts`` they fail with::
+
+    ERROR: tb/kasos_tpg_checks.sv:139: register port: the restarts case put no rst_n fall inside an access cycle
+    ERROR: tb/kasos_tpg_checks.sv:93: frame phase: the restarts case gave no restart right at a resynchronized end
+
+The frame-phase model was not run with a ``RESYNC`` in frame cycle 127 or 0.
 
 Layout
 ------

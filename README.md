@@ -282,8 +282,8 @@ minutes). `make handoff` rebuilt every view in the same build folder, and
 `make timing-agreement` passed on both layouts (within 1.7 ps on the frozen
 layout and 2.6 ps on the ECO). CI (`.ci/run` with an empty HOME) passed 7
 of 7 on a clean clone of 086be33 (272 s). The figures in this README come from run 102 at commit 7773d2c unless
-a row names another run; the commits after it change records, documents and
-the tools' notes only.
+a row names another run; the commits after it change records, documents,
+the tools' notes and, in 42e3a6e, two end-of-run checks of the testbench.
 
 RTL freeze of release 2.0 is declared at commit d9ba8c3, which lifted the
 freeze of release 1.x (commit 99bf702) for the side resolution alone.
@@ -336,10 +336,11 @@ Open, each with its figure in [signoff/pending](signoff/pending) or below:
   of sign-off leaves them out; `make bench-checks` runs them. In the case
   `restarts`, 2 of the 40 `rst_n` offsets fall in the access cycle and the
   `RESYNC` lands in frame cycles 14 to 16, both set by the bench's `reg_clk`
-  phase and asserted by nothing, and the frame-phase model was not run with
-  a `RESYNC` in frame cycle 127 or 0. That no other register cleared by a
-  reset feeds state it keeps rests on a reading of the RTL
-  ([runs/16_restarts_resets.rst](runs/16_restarts_resets.rst)).
+  phase; since commit 42e3a6e the checks fail the case if it gives no
+  such fall or no restart right at a resynchronized end. The frame-phase
+  model was not run with a `RESYNC` in frame cycle 127 or 0. That no other
+  register cleared by a reset feeds state it keeps rests on a reading of
+  the RTL ([runs/16_restarts_resets.rst](runs/16_restarts_resets.rst)).
 - The routed ECOs time their own extraction, which on release 2.0's layout
   read setup at ss up to 0.23 ns under sign-off's and hold at ff up to
   50 ps from it (run 102's routed repair read +0.647 ns and +0.069 ns
