@@ -281,7 +281,7 @@ lock and record among them, 23 minutes) and for the ECO (31 checks, 23
 minutes). `make handoff` rebuilt every view in the same build folder, and
 `make timing-agreement` passed on both layouts (within 1.7 ps on the frozen
 layout and 2.6 ps on the ECO). CI (`.ci/run` with an empty HOME) passed 7
-of 7 on a clean clone of 086be33 (272 s). The figures in this README come from run 102 at commit 7773d2c unless
+of 7 on clean clones of 086be33 (272 s) and 6fe3b2c (269 s). The figures in this README come from run 102 at commit 7773d2c unless
 a row names another run; the commits after it change records, documents,
 the tools' notes and, in 42e3a6e, two end-of-run checks of the testbench.
 
