@@ -44,7 +44,7 @@ when the held write flag, address and data load, so a reset near a
 data. Those flip-flops lost their asynchronous clear, and the take of a
 request and the request itself now follow ``reg_live``, the synchronized
 ``reg_rst_n`` through ``kasos_sync u_reg_live_sync``. ``reg_ack`` and
-``reg_rdata`` keep their asynchronous clear (commit 7acb15d).
+``reg_rdata`` keep their asynchronous clear (commit 9585896).
 
 An access can now still be made at the first three ``clk`` edges after
 ``rst_n`` falls, and a request taken at the first three ``reg_clk`` edges

@@ -288,7 +288,7 @@ the tools' notes and, in 42e3a6e, two end-of-run checks of the testbench.
 RTL freeze of release 2.0 is declared at commit d9ba8c3, which lifted the
 freeze of release 1.x (commit 99bf702) for the side resolution alone.
 Release 2.1 kept it, and release 2.2 changes the RTL at two faults that
-failing tests show (commits 65341b0 and 7acb15d), without a change of
+failing tests show (commits 65341b0 and 9585896), without a change of
 function beyond them. Synthesis of release 2.0's RTL measured 494,061 um2 of
 standard cells, and scan adds 64,076 um2, so with the macros' 1,525,700 um2
 the outline at 44% is a core of 2752.64 x 1719.04 um (44.04%) and a die of
