@@ -142,6 +142,102 @@ module kasos_access_edge_check (
 
 endmodule
 
+// BUSY of kasos_regfile against the spans of enabled frames, every clk cycle
+module kasos_busy_check #(
+    parameter int ENGINES = 2
+) (
+    input logic clk,
+    input logic rst_n,
+    input logic enable,
+    input logic aligned,
+    input logic busy
+);
+
+  localparam int FRAME_CYCLES = 128;
+  localparam int MESSAGE_LIMIT = 10;
+
+  // An enabled frame's BUSY runs from its cycle 0 through the cycle that
+  // begins at the edge where its last stub slot is sampled, SLOT_CYCLE +
+  // ENGINES - 1 (interface specification, sections Registers and Stub output).
+  localparam int SLOT_CYCLE = 350;
+  localparam int LAST_SLOT = SLOT_CYCLE + ENGINES - 1;
+
+  // Frames start where ALIGNED rises and every FRAME_CYCLES cycles while it
+  // stays high; the frame-phase check holds ALIGNED to its own model.
+  int phase = -1;
+  bit armed = 1'b0;
+  int busy_left = 0;
+  longint enabled_start = -1;
+  int mismatches = 0;
+  int handovers [int];
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always @(negedge rst_n) clear();
+
+  // compare mid-cycle, where the outputs have settled; a reset that is low
+  // from the start gives no falling edge, so clear here too
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      clear();
+    end else if (armed) begin
+      if (aligned !== 1'b1) phase = -1;
+      else if (phase < 0) phase = 0;
+      else phase = (phase + 1) % FRAME_CYCLES;
+
+      // a frame takes ENABLE as it is in its cycle 0
+      if (phase == 0 && enable === 1'b1) begin
+        report_handover();
+        enabled_start = cycle;
+        if (busy_left < LAST_SLOT + 1) busy_left = LAST_SLOT + 1;
+      end
+      if (busy !== (busy_left > 0)) begin
+        mismatches++;
+        if (mismatches <= MESSAGE_LIMIT) begin
+          $error("busy: clk cycle %0d, frame cycle %0d: BUSY %b, expected %b", cycle, phase, busy,
+                 busy_left > 0);
+        end
+      end
+      if (busy_left > 0) busy_left--;
+    end
+  end
+
+  function automatic void clear();
+    phase = -1;
+    armed = 1'b1;
+    busy_left = 0;
+    enabled_start = -1;
+  endfunction
+
+  // note each enabled frame that starts from two cycles before to one cycle
+  // after the last stub slot of the enabled frame before it
+  function automatic void report_handover();
+    longint offset;
+    if (enabled_start < 0) return;
+    offset = cycle - enabled_start - LAST_SLOT;
+    if (offset >= -2 && offset <= 1) begin
+      handovers[int'(offset)] = handovers.exists(int'(offset)) ? handovers[int'(offset)] + 1 : 1;
+      $display("busy: clk cycle %0d starts an enabled frame %0d cycles from the last stub slot of the one before",
+               cycle, offset);
+    end
+  endfunction
+
+  // The handover case must start enabled frames at each of those offsets.
+  final begin
+    string test;
+    if ($value$plusargs("test=%s", test) && test == "handover") begin
+      for (int offset = -2; offset <= 1; offset++) begin
+        if (!handovers.exists(offset)) begin
+          $error("busy: the handover case started no enabled frame %0d cycles from the last stub slot of the one before",
+                 offset);
+        end
+      end
+    end
+  end
+
+endmodule
+
 bind kasos_hit_input kasos_frame_phase_check u_frame_phase_check (
     .clk(clk),
     .rst_n(rst_n),
@@ -155,4 +251,14 @@ bind kasos_reg_port kasos_access_edge_check u_access_edge_check (
     .clk(clk),
     .rst_n(rst_n),
     .access(access)
+);
+
+bind kasos_regfile kasos_busy_check #(
+    .ENGINES(ENGINES)
+) u_busy_check (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(enable),
+    .aligned(aligned),
+    .busy(busy)
 );

@@ -10,8 +10,18 @@ mkdir -p "$out"
 failed=0
 runs=0
 
-# list the bench's runs from the design description
-mapfile -t plusargs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+# list the bench's runs from the design description, then the extra bench's
+# runs that the sign-off configuration adds
+mapfile -t plusargs < <(python3 - <<'END'
+import json
+import tomllib
+runs = json.load(open("design.json"))["bench"]["plusargs"]
+with open("signoff/kasos_tpg.toml", "rb") as toml:
+    for bench in tomllib.load(toml).get("extra_bench", []):
+        runs += [run for run in bench["plusargs"] if run not in runs]
+print("\n".join(runs))
+END
+)
 if [ "${#plusargs[@]}" -eq 0 ]; then
   echo "bench-checks: FAIL no runs listed in design.json"
   exit 1

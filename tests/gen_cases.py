@@ -15,7 +15,7 @@ from model.kasos_model import (  # noqa: E402
     OP_END, OP_FIGURES, OP_IDLE, OP_REGR, OP_REGW, OP_REGW_ASYNC, OP_RESET, OP_SEGMENT,
     OP_WAIT_IDLE, Op, REG_CONFIG, REG_CONTROL, REG_DRIFT_TABLE, REG_FRAMES, REG_HITS_ACCEPTED,
     REG_ID, REG_LAYER_STAGGER, REG_MAX_DRIFT_TIME, REG_ROW_OFFSET, REG_STATUS, REG_TZERO_SCALE,
-    REG_VOTE_THRESHOLD, STATUS_SOF_ERROR, Candidate, CaseRunner, Timing, Tracker, drift_distance,
+    REG_VOTE_THRESHOLD, STATUS_SOF_ERROR, STUB_CYCLE, Candidate, CaseRunner, Timing, Tracker, drift_distance,
     gather, intercept, process_frame, ranking, unpack_stub, vote_bin)
 
 CASES = ROOT / "tests" / "cases"
@@ -24,6 +24,7 @@ STUB_MARGIN = 360
 ASYNC_SPACING = 200
 BOTH_RESET_CYCLES = 17
 RESTART_OFFSETS = 40
+HANDOVER_OFFSETS = (-2, -1, 0, 1)
 
 # chamber geometry
 LAYER_STAGGER = tuple(128 * (layer % 2) for layer in range(8))
@@ -1374,10 +1375,49 @@ def restarts_run():
     return case
 
 
+def handover_run():
+    """Enabled frames that start around the last stub slot of the one before."""
+    case = Case("handover", 1111)
+    rng = case.rng
+    config = chamber_config()
+    load_tables(case)
+    load_settings(case)
+    case.segment()
+    case.frame(physics_frame(rng))
+
+    # RESYNC in each frame, which has a stub in every slot, then the next
+    # hit_sof from two cycles before to one cycle after that frame's last slot
+    last_slot = STUB_CYCLE + FIT_ENGINES - 1
+    resync = {6: (REG_CONTROL, CONTROL_ENABLE | CONTROL_RESYNC)}
+    for offset in HANDOVER_OFFSETS:
+        start = case.cycle
+        hits = directed(rng, config, physics_frame,
+                        lambda result: all(stub is not None for stub in result.stubs))
+        case.frame(hits, writes=resync)
+        case.idle_to(start + last_slot + offset)
+    case.frame(physics_frame(rng), pattern="early")
+    case.frame(physics_frame(rng), pattern="late")
+    case.end_segment()
+    case.end()
+    return case
+
+
+def handover_facts(chip):
+    """Enabled frames by their start's offset from the last slot of the one before."""
+    facts = {}
+    enabled = [frame for frame in chip.frames if frame.enabled]
+    for before, after in zip(enabled, enabled[1:]):
+        offset = after.start - before.start - (STUB_CYCLE + chip.fit_engines - 1)
+        if offset in HANDOVER_OFFSETS:
+            name = f"enabled frame {offset:+d} cycles from the last stub slot before"
+            facts[name] = facts.get(name, 0) + 1
+    return facts
+
+
 RUNS = (("workload", workload), ("votes", votes), ("frames", frames_run), ("fits", fits_run),
         ("sides", sides_run), ("resync", resync_run), ("errors", errors_run),
         ("regport", regport_run), ("resets", resets_run), ("reset_sweep", reset_sweep_run),
-        ("restarts", restarts_run))
+        ("restarts", restarts_run), ("handover", handover_run))
 
 # delays that the bench may take, from fastest to slowest
 TIMINGS = (
@@ -1433,6 +1473,7 @@ def summarize(case, runner):
             facts[fact] = facts.get(fact, 0) + 1
     facts.update(boundary_coverage(case.boundaries))
     facts.update(runner.chip.notes)
+    facts.update(handover_facts(runner.chip))
     numbers = [frame.number for frame in runner.chip.frames]
     wraps = sum(1 for a, b in zip(numbers, numbers[1:]) if (a, b) == (255, 0))
     if wraps:
@@ -1513,6 +1554,8 @@ REQUIRED = {
                  "hit_sof 3 cycles after a resynchronized end", "misplaced hit_sof"]
                 + [f"rst_n alone of 4 ({offset} cycles into a write)"
                    for offset in range(RESTART_OFFSETS)],
+    "handover": [f"enabled frame {offset:+d} cycles from the last stub slot before"
+                 for offset in HANDOVER_OFFSETS] + ["stubs=2"],
 }
 
 
