@@ -11,6 +11,7 @@ module kasos_frame_schedule
     input  logic [7:0]         frame_number,
     input  logic [1:0]         frame_slot,
     input  logic               frame_enabled,
+    input  logic               start_enabled,
 
     output logic               select_start,
     output logic [7:0]         select_frame,
@@ -23,10 +24,15 @@ module kasos_frame_schedule
 
   // Frame start follows the sampled hit_sof by one edge, and the stub output
   // registers the slot and is sampled one edge later, so slot e is emitted at
-  // age SLOT_CYCLE - 3 + e.
+  // age SLOT_CYCLE - 3 + e. Age a is frame cycle a + 1.
   localparam int EMIT_AGE = SLOT_CYCLE - 3;
   localparam int LAST_AGE = EMIT_AGE + ENGINES - 1;
-  localparam int AGE_BITS = $clog2(LAST_AGE + 1);
+
+  // The last slot is on the port at age LAST_AGE + 1 and is sampled at the
+  // edge that begins age LAST_AGE + 2, frame cycle SLOT_CYCLE + ENGINES - 1,
+  // which BUSY includes. A frame stays active, for BUSY alone, to that age.
+  localparam int END_AGE = LAST_AGE + 2;
+  localparam int AGE_BITS = $clog2(END_AGE + 1);
 
   // frames in flight, by frame-buffer slot
   logic [SLOTS-1:0] active;
@@ -51,7 +57,7 @@ module kasos_frame_schedule
         enabled[slot] <= frame_enabled;
         age[slot] <= AGE_BITS'(1);
       end else if (active[slot]) begin
-        active[slot] <= (age[slot] != AGE_BITS'(LAST_AGE));
+        active[slot] <= (age[slot] != AGE_BITS'(END_AGE));
         age[slot] <= age[slot] + 1'b1;
       end
     end
@@ -103,7 +109,8 @@ module kasos_frame_schedule
     select_slot <= select_slot_next;
   end
 
-  // busy from age 0 of an enabled frame to its last stub slot
-  assign busy = (frame_start & frame_enabled) | (|(active & enabled));
+  // BUSY of each enabled frame from its cycle 0, the start decision that
+  // frame_start registers, through age END_AGE
+  assign busy = start_enabled | (frame_start & frame_enabled) | (|(active & enabled));
 
 endmodule

@@ -16,6 +16,7 @@ module kasos_hit_input
     output logic [7:0]  frame_number,
     output logic [1:0]  frame_slot,
     output logic        frame_enabled,
+    output logic        start_enabled,
 
     output logic        acc_valid,
     output logic [2:0]  acc_index,
@@ -171,6 +172,7 @@ module kasos_hit_input
   assign frame_number = number;
   assign frame_slot = slot;
   assign frame_enabled = enabled;
+  assign start_enabled = start & enable;  // cycle 0 of an enabled frame
   assign acc_frame = number;
   assign acc_slot = slot;
   assign count_accepted = acc_valid;

@@ -128,6 +128,7 @@ module kasos_tpg #(
   logic [7:0] frame_number;
   logic [1:0] frame_slot;
   logic       frame_enabled;
+  logic       start_enabled;
   logic       acc_valid;
   logic [2:0] acc_index;
   logic [1:0] acc_slot;
@@ -158,6 +159,7 @@ module kasos_tpg #(
       .frame_number        (frame_number),
       .frame_slot          (frame_slot),
       .frame_enabled       (frame_enabled),
+      .start_enabled       (start_enabled),
       .acc_valid           (acc_valid),
       .acc_index           (acc_index),
       .acc_slot            (acc_slot),
@@ -314,6 +316,7 @@ module kasos_tpg #(
       .frame_number  (frame_number),
       .frame_slot    (frame_slot),
       .frame_enabled (frame_enabled),
+      .start_enabled (start_enabled),
       .select_start  (select_start),
       .select_frame  (select_frame),
       .select_slot   (select_slot),
