@@ -173,7 +173,8 @@ covers it. Runs named ``+test=...`` are runs of the top-level testbench.
      - serious
      - ``ENABLE`` acts at frame boundaries, and ``STATUS.BUSY`` shows frames in
        flight; the procedure waits for ``BUSY`` low before writing a table.
-     - ``+test=errors`` and ``+test=regport``
+     - ``+test=errors`` and ``+test=regport``; the ``BUSY`` check bound into
+       the register file, every cycle of every run, and ``+test=handover``
    * - DR-20
      - With one clock gate per 16-bit table word, the bits of each word lay
        up to 700 um apart, since the tables' readers are cut by bit, and the

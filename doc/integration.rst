@@ -5,13 +5,87 @@ The sector-collector ASIC carries four Kasos-TPG blocks, one per chamber
 station. Each is a hard block of 2772.88 x 1740.80 um with its own clock
 trees, power grid, scan chains and eight SRAM macros, and you place it as one
 macro at the chip level. This page gives what you need to place, feed, clock,
-time and test it. Every figure names the run that made it. Run 102 built
-the layouts of release 2.2: ``make signoff`` from a clean checkout of commit
-7773d2c, which built the frozen layout and its kit-update ECO and signed both
-off, followed in the same build folder by ``make handoff``. Run 99, in the
-record of release 2.1's outline, built the layouts of release 2.1 in the
-same way from commit 98d5566, run 92 those of release 2.0 from commit
-b13c19f, and run 78 is the release run of release 1.1.
+time and test it. Every figure names the run that made it. Run 104 built
+the layouts of release 2.3: ``make signoff`` from a clean checkout of commit
+9ca15d7, which built the frozen layout and its kit-update ECO and signed both
+off, followed in the same build folder by ``make handoff``. Run 106
+repeated it from a clean checkout of commit 4cabda7, whose design,
+constraints and flow are those of 9ca15d7, with the same sign-off figures
+and the same worst slacks in the hand-off's logs; the other hand-off
+figures below were read from run 104's views. Run 102 built the
+layouts of release 2.2 in the same way from commit 7773d2c. Run 99, in the
+record of release 2.1's outline, built those of release 2.1 from commit
+98d5566, run 92 those of release 2.0 from commit b13c19f, and run 78 is the
+release run of release 1.1.
+
+Changes from release 2.2
+------------------------
+
+Release 2.3 mends one fault in the RTL of release 2.2 and lays the block out
+again on release 2.2's outline, pins, constraints and flow.
+
+``STATUS.BUSY`` is now high from cycle 0 of every frame started with
+``ENABLE`` high through the cycle that begins at the edge where that frame's
+last stub slot is sampled (cycle 350 + ``FIT_ENGINES`` - 1). It rises in the
+same cycle as ``ALIGNED`` at a start from waiting, one cycle earlier than in
+release 2.2, and falls two cycles later. Where the next enabled frame starts
+no later than the cycle after that, ``BUSY`` now stays high between the two
+frames, so a poll of ``STATUS`` before a table write can no longer see it
+low while a frame is in flight. In release 2.2 it dropped there for one to
+three cycles. The stubs, the counters and the other status bits are
+unchanged.
+
+The die, the pins, the abstract's pin shapes, the supply pins, the port
+budgets and the constraints are those of release 2.2, and the frozen and ECO
+DEFs of run 104 place every signal pin where release 2.2 placed it, so no
+route to the block moves. The new layout has a new clock tree. The mean
+``clk`` insertion at ss falls from 4.153 ns (run 102) to 4.052 ns (run 104),
+and from 4.290 to 4.179 ns on the ECO, so balance the chip's tree about
+0.10 ns earlier at ss, and 0.03 to 0.06 ns earlier at tt and ff (section
+Clocks). The mean ``reg_clk`` insertion at ss falls from 2.036 to 1.792 ns.
+
+.. list-table:: Release 2.2 (run 102) against release 2.3 (run 104)
+   :header-rows: 1
+
+   * - Figure
+     - Run 102
+     - Run 104
+   * - mean ``clk`` insertion at ss, frozen and ECO
+     - 4.153 and 4.290 ns
+     - 4.052 and 4.179 ns
+   * - clock skew by sign-off, frozen and ECO
+     - 0.801 and 0.842 ns
+     - 0.658 and 0.665 ns
+   * - functional port registers, farthest from the mean ``clk`` arrival
+       at ss, frozen and ECO
+     - 0.264 and 0.275 ns
+     - 0.229 and 0.227 ns
+   * - setup slack at ss, frozen and ECO
+     - +0.783 and +0.689 ns
+     - +0.536 and +0.487 ns
+   * - hold slack at ff, frozen and ECO
+     - +0.053 and +0.047 ns
+     - +0.049 and +0.045 ns
+   * - placed cells, frozen and ECO
+     - 48,842 and 48,862
+     - 49,010 and 49,024
+   * - power on the workload, frozen and ECO
+     - 151.7 and 152.4 mW
+     - 151.7 and 152.5 mW
+   * - worst static IR drop, frozen and ECO
+     - 1.31% and 1.31%
+     - 1.30% and 1.31%
+   * - clock gates, copies included
+     - 209
+     - 203
+   * - delay cells of the ``clk`` tree
+     - 115
+     - 121
+
+The worst setup path of the ECO now lies in the register port, from
+``u_reg_port.held_addr[0]`` to ``read_data[5]``, and touches no port. The
+flip-flops and chain lengths are those of release 2.2, but the order and the
+gated count of each chain change. The sections below give run 104's figures.
 
 Changes from release 2.1
 ------------------------
@@ -109,7 +183,7 @@ is 151.7 mW, and 152.4 mW on the ECO, in both runs.
 The longest scan chain still holds 1,271 flip-flops and the clock gates still
 hold 6,748 of them, but the order and the gated count of each chain change.
 The farthest port buffer still stands 17.1 um from its pin. The sections
-below give run 102's figures.
+below give run 104's figures.
 
 Changes from release 2.0
 ------------------------
@@ -351,10 +425,10 @@ the slow corner, against a reference register named in each
 Outline and pins
 ----------------
 
-The die is 2772.88 x 1740.80 um with a core of 2752.64 x 1719.04 um (run 102).
+The die is 2772.88 x 1740.80 um with a core of 2752.64 x 1719.04 um (run 104).
 Hits enter on the west edge, stubs leave on the east edge, and the register
 port, clocks, resets and test pins are on the south edge. Coordinates below
-are pin centres from the frozen DEF of run 102, and the ECO keeps them. The
+are pin centres from the frozen DEF of run 104, and the ECO keeps them. The
 section Changes from release 2.0 gives every pin's position.
 
 .. list-table::
@@ -403,26 +477,26 @@ Every input and output port other than the two clocks has a ``buf_2`` of
 its own, which a separate flow stage places in the field beside the pin and
 keeps from later repair and legalization. Behind each ``hit_`` and
 ``scan_in`` input, and behind ``rst_n`` and ``reg_rst_n``, a
-``dlymetal6s6s_1`` hold cell follows the buffer. In run 102 the farthest
-buffers (``stub_data[3]``, ``stub_data[20]``, ``stub_data[22]``,
-``stub_data[37]`` and ``stub_data[39]``) stand 17.1 um from their pins,
-counted along x and y from the buffer's centre to the pin's centre, in both
-final layouts, as the port stage left them. The flow's own checks fail a
+``dlymetal6s6s_1`` hold cell follows the buffer. In run 104 the farthest
+buffers (``stub_data[20]`` and ``stub_data[37]``) stand 17.1 um from their
+pins, counted along x and y from the buffer's centre to the pin's centre, in
+both final layouts, as the port stage left them. The flow's own checks fail a
 final or ECO layout in which a buffer stands more than 20 um from its pin.
 
-Hold repair added no cell behind the buffer or hold cell of any hit or scan
-input (run 102, both layouts). Behind the hold cells of the two resets, after
-a repair buffer, it added cells in front of their synchronizers. A
-``clkdlybuf4s50_1`` followed by a ``buf_1`` drives the reset pins of both
-stages of the ``rst_n`` synchronizer, and a ``clkdlybuf4s25_1`` drives that of
-the first stage of the ``reg_rst_n`` synchronizer. On the ECO, hold repair
-also put a ``buf_1`` between each of six stub registers and its port buffer
-(``stub_data[32]``, ``[37]``, ``[38]``, ``[40]``, ``[41]`` and ``[42]``).
-Each clock pin drives the ``clkbuf_16`` at the root of its trunk, and in both
-layouts of run 102 an antenna diode (``diode_2``) also hangs on the ``clk``
-net. The timing models give the capacitance and the limits of each pin. The
-block was signed off with ``sky130_fd_sc_hd__buf_4`` driving each input and
-10 fF on each output.
+In run 104 hold repair added one cell to each of nine hit inputs, the same in
+both layouts. A ``buf_1`` stands between the buffer and the hold cell of
+``hit_data[11]``, ``[12]``, ``[14]``, ``[15]`` and ``[16]``. Between the hold
+cell and the input register there is a ``buf_1`` on ``hit_data[5]`` and
+``[17]`` and a ``clkbuf_2`` on ``hit_data[10]`` and ``[13]``. The other hit
+inputs and the scan inputs have none. The hold cell of ``rst_n`` drives the
+reset pins of both stages of its synchronizer directly. Behind the hold cell
+of ``reg_rst_n``, after a repair buffer, hold repair added a
+``clkdlybuf4s25_2``, which drives the reset pin of the second stage of the
+``reg_rst_n`` synchronizer. The ECO added no hold cell. Each clock pin drives
+the ``clkbuf_16`` at the root of its trunk, and in both layouts of run 104 an
+antenna diode (``diode_2``) also hangs on the ``clk`` net. The timing models
+give the capacitance and the limits of each pin. The block was signed off
+with ``sky130_fd_sc_hd__buf_4`` driving each input and 10 fF on each output.
 
 Clocks
 ------
@@ -433,12 +507,12 @@ from ``clkbuf_8`` and ``clkbuf_16``. The trunk of ``clk`` is designed from the
 floorplan. A spine of ``clkbuf_16`` repeaters runs from the pin into the south
 field, east along it into the east field and north through that field, and
 from the south field through a gap between the macro columns into the central
-channel. Each clock gate has copies beside its register clusters (195 copies,
-209 gates in all, run 102). The taps and clock gates over the registers at the
+channel. Each clock gate has copies beside its register clusters (189 copies,
+203 gates in all, run 104). The taps and clock gates over the registers at the
 data ports join their spine point first and without a hub. The other gates,
 a buffer over each macro's clock pins and taps over clusters of registers and
 of spare flip-flops join the spine through hubs, and the tree builder grows
-the leaves under them. Delay cells (``clkdlybuf4s18_2``, 115 in run 102) bring
+the leaves under them. Delay cells (``clkdlybuf4s18_2``, 121 in run 104) bring
 every tap to a common arrival, and taps under the same hub or spine point
 share them on the trunk. The latest taps, which hold no more than 5% of the
 sinks, keep their own arrival. ``reg_clk`` has one tap, driven from its pin.
@@ -455,50 +529,50 @@ port budgets count from the block's registers.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``, frozen, mean
-     - run 102 frozen sign-off
-     - 4.153
-     - 2.324
-     - 1.536
+     - run 104 frozen sign-off
+     - 4.052
+     - 2.267
+     - 1.502
    * - ``clk``, frozen, least to largest
-     - run 102 frozen sign-off
-     - 3.792 to 4.593
-     - 2.098 to 2.564
-     - 1.372 to 1.694
+     - run 104 frozen sign-off
+     - 3.715 to 4.373
+     - 2.076 to 2.451
+     - 1.367 to 1.627
    * - ``reg_clk``, frozen, mean
-     - run 102 frozen sign-off
-     - 2.036
-     - 1.143
-     - 0.769
+     - run 104 frozen sign-off
+     - 1.792
+     - 1.015
+     - 0.685
    * - ``reg_clk``, frozen, least to largest
-     - run 102 frozen sign-off
-     - 1.987 to 2.062
-     - 1.119 to 1.160
-     - 0.751 to 0.781
+     - run 104 frozen sign-off
+     - 1.695 to 1.814
+     - 0.955 to 1.030
+     - 0.643 to 0.694
    * - ``clk``, ECO, mean
-     - run 102 ECO sign-off
-     - 4.290
-     - 2.400
-     - 1.583
+     - run 104 ECO sign-off
+     - 4.179
+     - 2.338
+     - 1.546
    * - ``clk``, ECO, least to largest
-     - run 102 ECO sign-off
-     - 3.925 to 4.767
-     - 2.171 to 2.662
-     - 1.417 to 1.753
+     - run 104 ECO sign-off
+     - 3.836 to 4.502
+     - 2.139 to 2.526
+     - 1.407 to 1.669
    * - ``reg_clk``, ECO, mean
-     - run 102 ECO sign-off
-     - 2.098
-     - 1.179
-     - 0.791
+     - run 104 ECO sign-off
+     - 1.850
+     - 1.049
+     - 0.707
    * - ``reg_clk``, ECO, least to largest
-     - run 102 ECO sign-off
-     - 2.050 to 2.126
-     - 1.156 to 1.196
-     - 0.775 to 0.804
+     - run 104 ECO sign-off
+     - 1.752 to 1.875
+     - 0.988 to 1.065
+     - 0.665 to 0.717
    * - SRAM clock pins, frozen, least to largest (mean)
-     - run 102 clock report
-     - 3.817 to 4.231 (4.027)
-     - 2.161 to 2.413 (2.299)
-     - 1.422 to 1.598 (1.523)
+     - run 104 clock report
+     - 3.760 to 4.370 (3.988)
+     - 2.147 to 2.486 (2.281)
+     - 1.424 to 1.643 (1.512)
 
 The ``clk`` figures cover 10,202 registers, the 36 spare flip-flops among
 them, and ``reg_clk`` has 75. The register rows are sign-off's arrivals at the
@@ -515,22 +589,48 @@ Port timing
 
 The constraints give each port a delay against the clock arrival at a
 reference register, which they pick near the mean arrival when the hand-off
-reads them at the slow corner. In the functional constraints of run 102's
-frozen layout the references are ``u_frame_buffer.hit_dist[64][1]$_DFFE_PP_``
-for ``clk`` and ``u_reg_port.port_wdata[14]$_DFF_P_`` for ``reg_clk``. The
-ECO's constraints use ``u_frame_buffer.hit_dist[65][7]$_DFFE_PP_`` for ``clk``
-and ``u_reg_port.held_wdata[3]$_DFFE_PP_`` for ``reg_clk``. By sign-off's
-arrivals every reference lies within 0.001 ns of its clock's mean in the
-table above at ss, in both layouts, and the ``reg_clk`` references also at tt
-and ff. The ``clk`` references arrive 0.015 and 0.019 ns after the mean at tt
-and ff on the frozen layout, and 0.014 and 0.019 ns after it on the ECO.
+reads them at the slow corner. The table below names the references of run
+104's functional constraints and gives, by sign-off's arrivals, how far each
+one arrives after its clock's mean in the table above (a negative figure is
+earlier). At ss every reference lies within 0.002 ns of the mean, and at tt
+and ff the largest offset is 0.018 ns.
+
+.. list-table:: Reference registers of the functional constraints, run 104, arrival less the mean in ns
+   :header-rows: 1
+
+   * - Layout and clock
+     - Reference register
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - frozen, ``clk``
+     - ``u_frame_buffer.hit_layer[21][2]$_DFFE_PP_``
+     - 0.000
+     - +0.018
+     - +0.018
+   * - frozen, ``reg_clk``
+     - ``u_reg_port.held_addr[3]$_DFFE_PP_``
+     - -0.001
+     - -0.001
+     - -0.002
+   * - ECO, ``clk``
+     - ``g_bank[6].u_bank.written_mask[17]$_DFFE_PP0P_``
+     - 0.000
+     - 0.000
+     - -0.014
+   * - ECO, ``reg_clk``
+     - ``u_reg_port.port_addr[3]$_DFF_P_``
+     - +0.002
+     - 0.000
+     - -0.001
+
 Counted from the clock edge at the block's own clock pin, an input must
 therefore be valid by the mean insertion delay plus its input delay, and must
 not change before the mean insertion delay. An output is valid by the mean
 insertion delay plus the period less its output delay, and does not change
 before the mean insertion delay.
 
-.. list-table:: Functional mode, ns after the clock edge at the block's clock pin, frozen layout of run 102
+.. list-table:: Functional mode, ns after the clock edge at the block's clock pin, frozen layout of run 104
    :header-rows: 1
 
    * - Ports
@@ -542,59 +642,59 @@ before the mean insertion delay.
    * - ``hit_*``
      - ``clk``
      - input delay 5.0 max, 0.0 min
-     - valid by 9.15, held to 4.15
-     - valid by 7.32, held to 2.32
-     - valid by 6.54, held to 1.54
+     - valid by 9.05, held to 4.05
+     - valid by 7.27, held to 2.27
+     - valid by 6.50, held to 1.50
    * - ``stub_*``
      - ``clk``
      - output delay 6.2 max, 0.0 min
-     - valid by 10.43, held to 4.15
-     - valid by 8.60, held to 2.32
-     - valid by 7.81, held to 1.54
+     - valid by 10.33, held to 4.05
+     - valid by 8.54, held to 2.27
+     - valid by 7.78, held to 1.50
    * - ``rst_n``, ``scan_in[0:7]``
      - ``clk``
      - input delay 4.99 max (40%), 0.0 min
-     - valid by 9.14, held to 4.15
-     - valid by 7.31, held to 2.32
-     - valid by 6.53, held to 1.54
+     - valid by 9.04, held to 4.05
+     - valid by 7.26, held to 2.27
+     - valid by 6.49, held to 1.50
    * - ``scan_out[0:7]``
      - ``clk``
      - output delay 4.99 max (40%), 0.0 min
-     - valid by 11.64, held to 4.15
-     - valid by 9.81, held to 2.32
-     - valid by 9.02, held to 1.54
+     - valid by 11.54, held to 4.05
+     - valid by 9.75, held to 2.27
+     - valid by 8.99, held to 1.50
    * - ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - input delay 22.0 max, 0.0 min
-     - valid by 24.04, held to 2.04
-     - valid by 23.14, held to 1.14
-     - valid by 22.77, held to 0.77
+     - valid by 23.79, held to 1.79
+     - valid by 23.02, held to 1.02
+     - valid by 22.68, held to 0.68
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - output delay 22.0 max, 0.0 min
-     - valid by 30.04, held to 2.04
-     - valid by 29.14, held to 1.14
-     - valid by 28.77, held to 0.77
+     - valid by 29.79, held to 1.79
+     - valid by 29.02, held to 1.02
+     - valid by 28.68, held to 0.68
    * - ``scan_in[8]``
      - ``reg_clk``
      - input delay 20.0 max (40%), 0.0 min
-     - valid by 22.04, held to 2.04
-     - valid by 21.14, held to 1.14
-     - valid by 20.77, held to 0.77
+     - valid by 21.79, held to 1.79
+     - valid by 21.02, held to 1.02
+     - valid by 20.68, held to 0.68
    * - ``scan_out[8]``
      - ``reg_clk``
      - output delay 20.0 max (40%), 0.0 min
-     - valid by 32.04, held to 2.04
-     - valid by 31.14, held to 1.14
-     - valid by 30.77, held to 0.77
+     - valid by 31.79, held to 1.79
+     - valid by 31.02, held to 1.02
+     - valid by 30.68, held to 0.68
 
 "Valid by" for an input counts from the edge that launches it at the chip, and
 for an output from the edge that launches it in the block. "Held to" counts
 from the next edge. For the ECO's views every time moves by the difference of
-the ECO's mean, up to 0.14 ns later. ``test_mode`` and ``scan_en`` are static
+the ECO's mean, up to 0.13 ns later. ``test_mode`` and ``scan_en`` are static
 in both modes and are not timed. In scan shift both clocks run at 50 ns, and
 every ``clk`` port gets 20 ns (40%) of it, so ``scan_in[0:7]`` must be valid
-by 24.15 ns and ``scan_out[0:7]`` is valid by 34.15 ns at ss (run 102, frozen
+by 24.05 ns and ``scan_out[0:7]`` is valid by 34.05 ns at ss (run 104, frozen
 layout).
 
 The budgets are what the block was signed off against, with the clock
@@ -602,11 +702,11 @@ uncertainty of 0.37 ns (setup) and 0.05 ns (hold) on ``clk`` and 1.5 ns and
 0.05 ns on ``reg_clk``, and a derate of 5% on cells and wires. The timing
 models give the block's real windows, which are wider. At ss and with no
 slew at the clock or the pin, the ECO's model asks ``hit_data[0]`` to be
-valid 1.90 ns after the capturing edge at the pin and held to 2.95 ns after
-it, and the whole ``hit_data`` bus to be valid 0.95 ns after the edge and
-held to 3.12 ns. It drives ``stub_data[0]`` 5.17 to 5.24 ns after the edge
-with no load beyond the pin, and the whole ``stub_data`` bus 4.70 to 5.53 ns
-(the hand-off of run 102's layouts). The hand-off's logs warn that the models
+valid 2.14 ns after the capturing edge at the pin and held to 3.21 ns after
+it, and the whole ``hit_data`` bus to be valid 1.15 ns after the edge and
+held to 3.25 ns. It drives ``stub_data[0]`` 4.75 to 4.86 ns after the edge
+with no load beyond the pin, and the whole ``stub_data`` bus 4.55 to 5.58 ns
+(the hand-off of run 104's layouts). The hand-off's logs warn that the models
 leave out path exceptions given with ``-through`` or ``-to``, so that a model
 may be tighter than the block.
 
@@ -659,21 +759,21 @@ drop was not analysed with fewer.
      - Power
      - ``VDD``
      - ``VSS``
-   * - frozen, run 102
+   * - frozen, run 104
      - 151.7 mW
-     - 1.31% (23.6 mV)
-     - 1.23% (22.1 mV)
-   * - ECO, run 102
-     - 152.4 mW
-     - 1.31% (23.7 mV)
-     - 1.23% (22.1 mV)
+     - 1.30% (23.5 mV)
+     - 1.23% (22.2 mV)
+   * - ECO, run 104
+     - 152.5 mW
+     - 1.31% (23.5 mV)
+     - 1.24% (22.2 mV)
 
 The power is that of the testbench's workload, in which the macros' share
-(105 mW in run 102) rests on the 10 mW figure of the limits, so the drop is
+(105 mW in run 104) rests on the 10 mW figure of the limits, so the drop is
 an estimate. The limit of 3% per rail holds for the whole path from the
 chip's supply to the block's cells, and the drops add. The ECO takes 1.31% of
-it, so the chip's grid may drop at most 1.69% (30.3 mV) from its supply to
-the ends of the block's straps while it delivers about 85 mA (152.4 mW at
+it, so the chip's grid may drop at most 1.69% (30.5 mV) from its supply to
+the ends of the block's straps while it delivers about 85 mA (152.5 mW at
 1.80 V).
 
 Resets
@@ -720,7 +820,7 @@ no lockup latch is needed. The stitching keeps the two stages of each of the
 six two-flop synchronizers next to each other in one chain. The 36 spare
 flip-flops are in no chain.
 
-.. list-table:: Chain lengths, run 102, the same in the frozen layout and the ECO
+.. list-table:: Chain lengths, run 104, the same in the frozen layout and the ECO
    :header-rows: 1
 
    * - Chain
@@ -730,35 +830,35 @@ flip-flops are in no chain.
    * - 0
      - ``clk``
      - 1,271
-     - 863
+     - 818
    * - 1
      - ``clk``
      - 1,271
-     - 697
+     - 715
    * - 2
      - ``clk``
      - 1,271
-     - 1,022
+     - 1,011
    * - 3
      - ``clk``
      - 1,271
-     - 1,267
+     - 1,260
    * - 4
      - ``clk``
      - 1,271
-     - 887
+     - 845
    * - 5
      - ``clk``
      - 1,271
-     - 691
+     - 660
    * - 6
      - ``clk``
      - 1,270
-     - 710
+     - 806
    * - 7
      - ``clk``
      - 1,270
-     - 611
+     - 633
    * - 8
      - ``reg_clk``
      - 75
@@ -787,7 +887,7 @@ with an error if a chain breaks, forks, loops or inverts, if a flip-flop is
 reached twice or lies on no chain, if a chain mixes clocks, if a clock gate
 is not held open in shift, or if the order differs in any place from the
 chains that the layout flow stitched and ordered. The ECO keeps the frozen
-layout's chains, and in run 102 the two files differ only in their first
+layout's chains, and in run 104 the two files differ only in their first
 comment line.
 
 The file is plain text with one keyword and its values on each line, and
@@ -834,7 +934,7 @@ without the Verilog escape. The netlist is flat, so the dots and brackets
 belong to the name and mark no hierarchy. For example,
 ``g_bank[1].u_bank.write_word[7]$_DFF_P_`` stands for the escaped identifier
 ``\g_bank[1].u_bank.write_word[7]$_DFF_P_`` of ``kasos_tpg.v``. The header
-and the start of chain 0 read as follows in run 102.
+and the start of chain 0 read as follows in run 104.
 
 .. code-block:: text
 
@@ -853,11 +953,11 @@ and the start of chain 0 read as follows in run 102.
    scan_out scan_out[0]
    clock clk rise
    length 1271
-   gated 863
-   flop u_vote_sequencer.bus_base[5]$_DFF_P_ SCD Q -
-   flop u_vote_sequencer.bus_base[4]$_DFF_P_ SCD Q -
+   gated 818
+   flop u_bus_mid.q[10]$_DFF_PP0_ SCD Q -
+   flop u_bus_mid.q[11]$_DFF_PP0_ SCD Q -
    ...
-   flop g_bank[2].u_bank.write_word[7]$_DFF_P_ SCD Q g_bank[2].u_bank.u_clock_gate.u_cell_copy_6
+   flop g_bank[1].u_bank.write_word[7]$_DFF_P_ SCD Q g_bank[1].u_bank.u_clock_gate.u_cell_copy_6
    ...
    end chain
 
@@ -865,7 +965,7 @@ Give your test generation the hand-off netlist, the scan ports, the clocks
 with their edges and the constant ports from this file, and let it check
 the chains itself before it writes patterns. Take the file of the layout
 that you integrate, since a new layout may stitch its chains in another
-order, as those of releases 2.1 and 2.2 did.
+order, as those of releases 2.1, 2.2 and 2.3 did.
 
 SRAM estimates
 --------------
@@ -879,11 +979,14 @@ comment that ``flow/mark_sram_arcs.py`` adds. A port with such paths would
 have its pin and arcs marked "SRAM estimate".
 
 Inside the block the paths into and out of the macros rest on the view. At tt
-and ff the block's worst setup path leaves a macro in both layouts. No worst
-hold path of either layout touches a macro at any corner, so the hold slacks
-do not rest on the view (the hand-off of run 102's layouts).
+and ff the block's worst setup path leaves a macro in both layouts. At tt the
+worst hold path of both layouts runs into a macro (``addr0[7]`` of
+``g_bank[3].u_bank.u_ram.u_macro``), so the hold slacks at tt rest on the
+view. At ss and ff no worst hold path touches a macro, although on the ECO at
+ss the worst hold path after the removal path of ``reg_rst_n`` runs into the
+same pin (the hand-off's logs and sign-off's reports of run 104).
 
-.. list-table:: Worst slack in ns of the paths at the macros, ECO, the hand-off of run 102's layouts
+.. list-table:: Worst slack in ns of the paths at the macros, ECO, the hand-off of run 104's layouts
    :header-rows: 1
 
    * - Paths
@@ -891,21 +994,21 @@ do not rest on the view (the hand-off of run 102's layouts).
      - tt_025C_1v80
      - ff_n40C_1v95
    * - into the macros, setup
-     - 8.041
-     - 9.878
-     - 10.637
+     - 7.509
+     - 9.596
+     - 10.471
    * - into the macros, hold
-     - 0.549
-     - 0.219
-     - 0.127
+     - 0.380
+     - 0.110
+     - 0.057
    * - out of the macros, setup
-     - 3.354
-     - 4.401
-     - 4.772
+     - 3.430
+     - 4.397
+     - 4.774
    * - out of the macros, hold
-     - 6.096
-     - 6.306
-     - 6.401
+     - 6.098
+     - 6.312
+     - 6.416
 
 The power and the IR drop rest on the 10 mW figure for each macro, not on a
 view.

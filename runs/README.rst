@@ -1131,6 +1131,60 @@ and macros.
      - as run 103
      - 0
      - not read
+   * - 104
+     - 17_busy
+     - sign-off, release 2.3
+     - +0.536
+     - 0
+     - +0.049
+     - not read, 62
+     - 0
+     - 48%
+   * - 104 ECO
+     - 17_busy
+     - sign-off, release 2.3
+     - +0.487
+     - 0
+     - +0.045
+     - as run 104
+     - 0
+     - 48%
+   * - 105
+     - 17_busy
+     - quick sign-off, placement seed 2
+     - +0.861
+     - 0
+     - +0.046
+     - not read, 40
+     - 0
+     - not read
+   * - 105 ECO
+     - 17_busy
+     - quick sign-off, placement seed 2
+     - +0.778
+     - 0
+     - +0.031
+     - as run 105
+     - 0
+     - not read
+   * - 106
+     - 17_busy
+     - sign-off and release run, release 2.3
+     - +0.536
+     - 0
+     - +0.049
+     - not read, 62
+     - 0
+     - 48%
+   * - 106 ECO
+     - 17_busy
+     - sign-off and release run, release 2.3
+     - +0.487
+     - 0
+     - +0.045
+     - as run 106
+     - 0
+     - 48%
 
 Runs 1 to 11 are the field studies of ``01_fields.rst`` and
 ``02_tracks.rst``; run 8 also stands for a variant with the fit engines in
@@ -1186,17 +1240,26 @@ registers on both seeds (run 97 is the kept one, on seed 2), and run 99
 mends the status at a frame restart and the register port's reset paths:
 run 100 rebuilds release 2.1 on this machine, run 101 the mended RTL, run
 102 ``make signoff`` from a clean checkout of commit 7773d2c, release 2.2,
-whose figures ``signoff.csv`` now holds, and run 103 the same commit on
-placement seed 2. ``release2_paths.rst`` gives the worst
-paths of release 2.0's release runs.
+whose figures ``signoff.csv`` held, and run 103 the same commit on
+placement seed 2. Runs 104 and 105 (``17_busy.rst``) lay out release 2.3's
+RTL, which mends ``BUSY``: run 104 is ``make signoff`` from a clean
+checkout of commit 9ca15d7, release 2.3, whose figures ``signoff.csv`` now
+holds, and run 105 the same commit on placement seed 2. Run 106 is
+``make signoff`` from a clean checkout of commit 4cabda7 (9ca15d7 with run
+104's records) on a replaced machine, followed by ``signoff run
+--release`` of both layouts; it gave the same ``signoff.csv`` as run 104,
+and ``make pictures`` and ``make congestion-map`` on its build drew the
+same files byte for byte.
+``release2_paths.rst`` gives the worst paths of release 2.0's release
+runs.
 
 Pictures
 --------
 
 ``kasos_tpg_placed.png`` is the placement of the final flow, and
 ``kasos_tpg_routed.png`` its routed layout, both without the supply grid,
-taps and fillers, at 4 um a pixel, from run 102. ``make pictures`` draws them
+taps and fillers, at 4 um a pixel, from run 104. ``make pictures`` draws them
 again. ``kasos_tpg_congestion.png`` and ``kasos_tpg_congestion_south.png``
-are the congestion maps of run 102's global route (``make congestion-map``),
+are the congestion maps of run 104's global route (``make congestion-map``),
 and ``kasos_tpg_congestion_2_0.png`` and ``kasos_tpg_congestion_south_2_0.png``
 those of run 92, release 2.0.
